@@ -1,0 +1,275 @@
+==============================================================================
+Andernach-TPL block specification
+==============================================================================
+
+.. sectnum::
+
+Andernach-TPL is the interleave reorder and transport layer of one channel of a
+51 GS/s time-interleaved ADC. It takes two samples per cycle from each of 24
+sub-converter slices, delays each slice in its own skew buffer so that all
+slices align, reconciles the codes, places the 48 samples of a cycle in time
+order and packs them into twelve 48-bit lanes. The link layer outside the
+block adds the 64b/66b framing. The block is one flat level, ``andernach_tpl``,
+in ASAP7. It is placed twice on the die, once for each channel.
+
+The main clock ``clk`` is the sample clock divided by 48, 1.0625 GHz with a
+period of 941.18 ps. The block is configured over an asynchronous 32-bit
+stream on ``cfg_clk`` at 250 MHz. The ports, registers, packet format and all
+behaviour seen at the pins are given in the interface document, Andernach-TPL
+interface. This document gives the design behind them.
+
+Size
+====
+
+The slice count ``NUM_SLICES`` sets the size. It is 24 as planned. The
+architects accept 16 to 24, in multiples of 8, so that a quarter of the
+slices fills whole lanes. The quantities below follow from it.
+
+============================ ======================= ==========
+Quantity                     Rule                    At 24
+============================ ======================= ==========
+SRAMs                        ``NUM_SLICES``          24
+Samples per cycle            2 x ``NUM_SLICES``      48
+Lanes                        ``NUM_SLICES`` / 2      12
+Throughput                   2 x ``NUM_SLICES``      48 samples per cycle
+Cells (planned)                                      about 52,000
+============================ ======================= ==========
+
+Pipeline
+========
+
+The pipeline has ten register stages from the slice pins to the lane pins, so
+the latency is 10 cycles plus the programmed delay ``D``. The deterministic
+latency budget allows 12. The table gives the edge at which each stage loads a
+sample that the input register captured on edge 0, at ``D`` = 0.
+
+==================== =============================== =============================
+Stage                Edge                            Unit
+==================== =============================== =============================
+Input register       0                               ``tpl_slice``
+SRAM write           1 or 2                          ``tpl_slice``, ``tpl_sram_2p``
+SRAM read            2 or 3, plus 2 floor(D / 2)     ``tpl_slice``, ``tpl_sram_2p``
+Align register       4                               ``tpl_slice``, ``tpl_frame_timer``
+Reconcile            5, 6                            ``tpl_reconcile``
+Crossbar             7, 8                            ``tpl_crossbar``
+Lane register        9                               ``tpl_lane_packer``
+==================== =============================== =============================
+
+Skew buffer
+-----------
+
+Each slice has one 64-word by 64-bit two-port SRAM (``fakeregfile_64x64``
+behind ``tpl_sram_2p``). A word holds two cycles of the slice, four samples of
+14 bits in bits 55:0, the earlier cycle in the low half. A free-running pair
+counter splits the cycles into even and odd. The first cycle of a pair waits
+one cycle in the pair register, and the word is written when the second cycle
+arrives. Writes happen on even edges and reads on odd edges, so that an
+address is never read and written on the same edge.
+
+Word ``w`` is written on edge ``2w + 2`` to address ``w mod 64``. A read on odd
+edge ``r`` addresses the word written on edge ``r - 1`` less ``floor(D / 2)``.
+That word can be read on edges ``2w + 3`` to ``2w + 129`` and is overwritten on
+edge ``2w + 130``, which covers ``D`` = 0 to 127 exactly. A read returns the
+whole word. The align register takes its earlier or later half, or the later
+half held over from the previous read, so that an odd delay costs no extra
+read. With an even ``D`` the earlier half is taken on the even edge after the
+read and the later half on the odd edge. With an odd ``D`` the earlier half is
+taken on the next read edge, before the macro's output changes, and the later
+half, held in a register, one edge later.
+
+The write pointer, pair counter and SRAM enables are ungated registers, so a
+slice that is switched off keeps its schedule and its SRAM is not enabled.
+
+Reconciliation
+--------------
+
+Each of the 48 samples has its own ``tpl_reconcile``. The first stage halves a
+flagged code, rounding half to even, and adds the slice's 10-bit offset trim.
+The second stage saturates the 14-bit sum to 12 bits. The arithmetic is given
+in the interface document.
+
+Crossbar
+--------
+
+``tpl_crossbar`` places any of the 48 samples at any of the 48 positions. It is
+a grid of twelve lane rows and twelve bit columns. Bit ``b`` of all 48
+samples runs north and south in column ``b``. Each row holds the one-hot
+selects of its four positions, decoded from the position table and registered,
+and runs them east and west across the columns. The 48-to-1 AND-OR tree of an
+output bit sits where its row meets its column and is split over the two
+stages. A row carries 192 selects and 48 outputs.
+
+Lane packer
+-----------
+
+``tpl_lane_packer`` holds the lane registers, ``lane_valid``, the frame start
+and the frame count. Each lane has its own clock gate. An inactive lane loads
+zeros before its gate closes. ``lane_valid`` and the frame outputs come from
+ungated registers.
+
+Frames and table switching
+==========================
+
+``tpl_frame_timer`` counts the frame at the align stage, the first stage whose
+content depends on a table. It produces three bits that travel down the
+pipeline with the samples: the frame start, the apply bit (this frame start
+brings in the shadow set) and the valid bit (no hold-off is running). Each unit
+loads its own active copy of its table from the shadow when the apply bit
+reaches it, in time for the first sample of the new frame. Every lane frame is
+therefore built from one table set, however short the frame. The shadow is
+held still from the end of the packet until the apply bit has reached the lane
+register, because the packet engine takes no word in that time.
+
+The restart on ``sysref`` passes through four registers to the align stage, so
+that the restarted frame begins with the samples captured on the same edge as
+the first high ``sysref``. The latency from ``sysref`` to ``lane_frame_start``
+is 9 edges, the same as the latency of a sample at a delay of 0.
+
+A delay change moves the read address of a running skew buffer. The two reads
+around the switch can return words of the old delay, and the half held over
+from the previous read is old as well. A slice that is switched on starts with
+a buffer of stale words. The hold-off of 136 cycles covers both. It exceeds
+the largest delay (127), the four stages from the input register to the align
+register and the two cycles around the switch.
+
+Configuration
+=============
+
+The configuration stream crosses into ``clk`` through an asynchronous FIFO
+(``u_cmd_fifo``, 8 words of 32 bits, Gray pointers through two-flop
+synchronizers). The packet engine in ``tpl_config`` parses it, writes the
+shadow registers and returns responses through a second FIFO (``u_rsp_fifo``)
+into ``cfg_clk``. Every register lives in the ``clk`` domain. The register
+file holds the shadow set, the active set that reads return, and the apply
+request. It is reset by ``rst_n`` alone, so that a reset of the configuration
+logic cannot change a live table or stop an apply that has started. The packet
+engine and both FIFOs are reset by either reset pin.
+
+A packet boundary is marked by bit 31 of each word. After any reset, and after
+any rejected header, the engine discards words until the next word with bit 31
+set. A reset in mid-packet therefore never makes the rest of a packet into a
+header.
+
+Clocks, modes and resets
+========================
+
+Clocks
+------
+
+The table lists the clocks and the modes in which they are timed.
+
+========= =============== =============== =========================================
+Mode      ``clk``         ``cfg_clk``     Case analysis
+========= =============== =============== =========================================
+func      941.18 ps       4.0 ns, async   ``test_mode`` = 0, ``scan_en`` = 0
+shift     10 ns           10 ns           ``test_mode`` = 1, ``scan_en`` = 1
+========= =============== =============== =========================================
+
+Clock gates are ``tpl_clock_gate``, the kit's integrated clock gate with its
+test enable tied to ``test_mode``. Each slice and each lane has one. A gate is
+enabled by the OR of its unit's current active bit, its next active bit and the
+local reset, so that it closes only one edge after its registers have loaded
+the inactive state.
+
+Resets
+------
+
+Full scan uses the kit's scan flops, which have no reset pin. Every register
+therefore has a synchronous reset behind one of three reset synchronizers
+(``tpl_reset_sync``). These use the kit's asynchronous reset flop, assert at
+once, release after two edges, and are the only registers off the scan chains.
+In test mode their outputs are held released.
+
+=========================== =========== ================== =====================
+Synchronizer                Clock       Asserted at once   Asserted through two
+                                        by                 flops by
+=========================== =========== ================== =====================
+``u_rst_sync_main``         ``clk``     ``rst_n``
+``u_rst_sync_cfg_main``     ``clk``     ``rst_n``          ``cfg_rst_n``
+``u_rst_sync_cfg``          ``cfg_clk`` ``cfg_rst_n``      ``rst_n``
+=========================== =========== ================== =====================
+
+The first drives the datapath and the register file. The other two drive the
+configuration logic of their domain, both FIFO halves included. The
+configuration ports ``cfg_in_ready`` and ``cfg_out_valid`` are gated by the
+output of ``u_rst_sync_cfg``, a register on ``cfg_clk``. They therefore change
+on ``cfg_clk`` edges while the host runs, and at once only when ``cfg_rst_n``
+resets the host as well.
+
+The minimum reset length is 16 ``cfg_clk`` cycles (64 ns, 68 ``clk`` cycles).
+The longest sequence that it must cover is ``rst_n`` reaching the ``cfg_clk``
+side through two flops (3 cycles), the configuration synchronizer's release
+(2 cycles), and the emptying of both FIFOs, whose pointers cross in two
+``clk`` or ``cfg_clk`` cycles. The datapath needs three ``clk`` cycles. Sixteen
+``cfg_clk`` cycles leave more than twice that margin.
+
+Scan
+----
+
+There are 17 chains: 16 on ``clk`` and one on ``cfg_clk``, so that no chain
+crosses clocks. The flops are swapped to scan flops after the floorplan and
+stitched by location after the first global placement. No chain ends on the
+first stage of a synchronizer.
+
+Timing budgets
+==============
+
+The budgets below are the specification's, and those of the sign-off limits.
+
+=================================== =============================================
+Item                                Figure
+=================================== =============================================
+``clk`` at SS, 0.63 V, 100 C        941.18 ps, setup uncertainty 28 ps, hold 8 ps
+OCV                                 5% early and late, hold also at FF
+SRAM view                           typical only, 10% derate, figures are estimates
+Slice input delay                   42% (395 ps), 546 ps inside
+Lane output delay                   40% (376 ps), 565 ps inside
+``sysref`` input delay              45% of ``clk``
+Configuration stream                45% of ``cfg_clk`` (1.8 ns)
+Insertion delay, skew               at most 350 ps, at most 80 ps
+Threshold voltages                  LVT free, SLVT at most 35% of cells
+=================================== =============================================
+
+Port budgets count from the mean arrival of the clock at the block's
+registers. The top level balances its clock to the block's insertion delay.
+For the late revision the lane outputs get 52% of the period inside the
+block, which is 489 ps, less 28 ps of uncertainty. The lane register's
+clock-to-output, its port buffer and up to 215 um of route to the north edge
+must fit in the remaining 461 ps.
+
+Physical design
+===============
+
+The core is a rectangle of 1.6 to 1, long east to west, sized so that the
+standard cells and SRAMs fill 45% of it at the floorplan. The data flows west
+to east, and the floorplan follows it in four bands.
+
+================= ====================================================
+Band              Contents
+================= ====================================================
+SRAM field        six SRAM columns of four, three logic channels
+Crossbar          twelve lane rows crossing twelve bit columns
+Lane band         lane registers, lane clock gates, lane pins
+South strip       FIFOs, packet engine, register file, frame timer
+================= ====================================================
+
+The SRAMs stand upright, because their pins lie on one vertical M4 edge and M4
+runs east to west. Four stack without gaps into a column 112 um tall, flush
+with the south core edge. The first column stands flush with the west core edge
+with its pins facing east. The columns then pair back to back, so that three
+channels each face two columns of pins. Each channel holds the input
+registers, skew-buffer control and reconciliation of eight slices and is at
+least 15 um wide, because a row under 14 um gets no tap cells.
+
+Slice pins lie on the west edge level with their slice's SRAM row, in slice
+order from south to north. Lane pins lie on the east edge in lane order from
+south to north. Configuration, ``sysref`` and test pins share the south edge,
+and the clock pin sits at the southwest corner. Signals use M1 to M7. Power
+uses M8 and M9 straps, with via stacks to the M1 and M2 rails and to the SRAMs'
+M4 supply pins. The static IR drop is held to 2.5% of 0.7 V (17.5 mV) on each
+rail, with 1.5 mW for each SRAM.
+
+The late revision moves the lanes to the east half of the north edge. The base
+layout keeps the lane band at 50% placement density or less and M4 to M7 at
+80% use or less over the crossbar and lane band, so that the rerouted lane
+wires and their repeaters fit.
