@@ -145,7 +145,8 @@ frame after a reset is number 0. It starts no later than 16 cycles after
 ``rst_n`` rises.
 
 ``sysref`` is captured on every ``clk`` edge. When it is captured high on edge
-``s`` after being captured low on edge ``s - 1``, the frames restart. The lane
+``s`` after being captured low on edge ``s - 1``, the frames restart. The
+capture before the first edge after a reset counts as low. The lane
 cycle loaded on edge ``s + 9`` is then a frame start with number 0. This is
 the lane cycle whose samples, at a delay of 0, were captured on edge ``s``.
 The frame that was running ends early. A ``sysref`` that stays high restarts
@@ -227,6 +228,8 @@ that starts after the response is sent uses the new set. The block takes no
 further configuration word between the end of a write and its response. At the
 shortest frame this wait is at most one frame and 7 ``clk`` cycles.
 
+A new ``FRAME_LEN`` already sets the length of the frame that starts at ``F``.
+
 A read packet returns the active set. A read that follows a write therefore
 sees the written values, since it waits for the write's response.
 
@@ -288,8 +291,10 @@ normally.
 
 A reset drops any partial request and any response not yet sent. The first
 response after a reset has ``LOST`` set. A reset of ``cfg_rst_n`` alone does
-not disturb the lanes. A table set whose apply has started is completed, but
-its response is lost.
+not disturb the lanes. A table set whose apply has been requested is completed,
+but its response is lost, and no word is taken until it has reached the lane
+pins. The power-up reset counts as a reset, so the first response ever sent has
+``LOST`` set.
 
 Test mode
 =========

@@ -1,0 +1,72 @@
+==============================================================================
+Andernach-TPL design review
+==============================================================================
+
+.. sectnum::
+
+The plan was read by reviewers who had no part in it and were given only the
+requirements and the plan. Each finding below is a case worked through the
+plan that fails, with the fix that the specification now carries and the
+testbench run or layout run that shows the fix. Bench runs are named by their
+``+test`` argument.
+
+Findings on the plan
+====================
+
+The first review produced the thirteen findings in the table.
+
+=== ===================================================== ======== ================================================ ==============================
+No. Failing case                                          Severity Fix                                              Covered by
+=== ===================================================== ======== ================================================ ==============================
+1   Crossbar rows fed from one side need 143% of a row's  high     Grid of lane rows and bit columns, bit b of      Global route of the base
+    tracks for the 576 sample bits.                                every sample in column b on M5 and M7            layout, use per layer over the
+                                                                                                                    crossbar in the run record
+2   A packet that starts right after another is applied   high     The packet engine takes no word from the end     ``tables``
+    in part at the boundary.                                       of a write until the apply reaches the lanes
+3   Apply strobes spread over six cycles mix two table    medium   Frame counter at the align stage, frame-start    ``tables``, ``sysref``
+    sets when a packet or SYSREF comes near a boundary.            and apply bits travel with the samples
+4   A cut or rejected packet leaves a partial shadow that high     A cut or rejected packet reloads the shadow      ``packets``, ``reset_cfg``
+    the next apply makes active.                                   from the active set
+5   A reset of one domain let the config ports take words high     Config logic of both domains reset by either     ``reset_main``, ``reset_cfg``,
+    for two or three cycles, and a lone config reset               pin, FIFO halves together, ports gated by the    sign-off crossings
+    made a Gray pointer jump.                                      ``cfg_clk`` synchronizer
+6   At 16 slices the block delivers 32 samples per cycle  medium   Throughput is 2 x ``NUM_SLICES``, and the count  ``workload``
+    against a limit of 48.                                         is fixed at 24 before RTL freeze
+7   Clock gates close before their registers load the     medium   Gate enable is current OR next active OR reset,  ``factor``
+    inactive state.                                                and SRAM enables and ``lane_valid`` are ungated
+8   The kit's SRAM view draws about 5.8 mW, four times    high     A run-time copy of the view with zero power, and Sign-off power report, IR run
+    the specification's 1.5 mW.                                    1.5 mW per instance added by the limits
+9   Lane wires of the late change cross the crossbar,     medium   M4 to M7 held to 80% use over the crossbar and   Base global route by layer and
+    where no tracks were kept.                                     lane band in the base                            region, and the late change
+10  An early SRAM clock made of buffers leaves about 1 ps medium   SRAM clock pins on the register tree, hold met   Sign-off hold at FF, the
+    of hold slack at FF.                                           by delay cells on the SRAM inputs                project's skew script
+11  Lane registers with only wire after them break the    medium   A buffer at every port, lane buffers sized for   Sign-off electrical check in
+    port buffer rule and cannot drive the north route.             the north route                                  both revisions
+12  Input registers within 20 um of the pins crowd        medium   Each slice's input register sits in its own      Placement density per channel
+    channel A to 81%.                                              channel                                          at global placement
+13  The read edge was given as 2 or 3 plus D.             low      Read edge is 2 or 3 plus 2 floor(D / 2)          ``delays``, ``workload``
+=== ===================================================== ======== ================================================ ==============================
+
+Cases from the second review
+============================
+
+A second reading of the plan and the requirements gave five more cases. All
+five held for the plan as written. The table gives the fix now in the
+specification.
+
+=== ===================================================== ======== ================================================ ==============================
+No. Failing case                                          Severity Fix                                              Covered by
+=== ===================================================== ======== ================================================ ==============================
+14  After a reset in mid-packet the host's next payload   high     Bit 31 of every word marks a packet start, and   ``reset_main``, ``reset_cfg``
+    word is parsed as a header.                                    after a reset words are discarded until one
+15  A config reset alone clears the shadow while a table  high     Register file and apply state are reset by       ``reset_cfg``
+    switch is still travelling down the pipeline.                  ``rst_n`` alone, and a started apply completes
+16  ``rst_n`` alone drops ``cfg_out_valid`` between       medium   ``rst_n`` reaches the ``cfg_clk`` side through   ``reset_main``, sign-off
+    ``cfg_clk`` edges while the host runs.                         the synchronizer's data input, so the ports      crossings
+                                                                   change only on ``cfg_clk`` edges
+17  The lane output budget does not say whether it counts medium   Port budgets count from the mean clock arrival   Sign-off ``sdc`` and timing of
+    from the clock pin, which leaves 93 ps in the late             at the registers, and the top level balances its both revisions
+    change.                                                        clock to the block's insertion delay
+18  A delay change whose boundary falls on an even edge   medium   The hold-off starts at that frame start and      ``delays``
+    shows two cycles of old samples with lanes valid.              lasts 136 cycles, which covers the switch
+=== ===================================================== ======== ================================================ ==============================
