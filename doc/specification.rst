@@ -110,10 +110,13 @@ ungated registers.
 Frames and table switching
 ==========================
 
-``tpl_frame_timer`` counts the frame at the align stage, the first stage whose
-content depends on a table. It produces three bits that travel down the
-pipeline with the samples: the frame start, the apply bit (this frame start
-brings in the shadow set) and the valid bit (no hold-off is running). Each unit
+``tpl_frame_timer`` counts the frame one cycle ahead of the align stage, the
+first stage whose content depends on a table, so that a slice can switch its
+delay on the edge that aligns the first sample of the new frame. It produces
+four bits that travel down the pipeline with the samples: the frame start, the
+frame-zero bit (the frame restarts its number), the apply bit (this frame
+start brings in the shadow set) and the valid bit (no hold-off is running).
+The frame number itself is counted in the lane packer. Each unit
 loads its own active copy of its table from the shadow when the apply bit
 reaches it, in time for the first sample of the new frame. Every lane frame is
 therefore built from one table set, however short the frame. The shadow is
@@ -136,8 +139,9 @@ Configuration
 =============
 
 The configuration stream crosses into ``clk`` through an asynchronous FIFO
-(``u_cmd_fifo``, 8 words of 32 bits, Gray pointers through two-flop
-synchronizers). The packet engine in ``tpl_config`` parses it, writes the
+(``u_cmd_fifo``, 8 words, Gray pointers through two-flop synchronizers). The
+FIFO words are not reset, because a word is always written before the read
+pointer can reach it, and clearing them would only add a reset to 512 flops. The packet engine in ``tpl_config`` parses it, writes the
 shadow registers and returns responses through a second FIFO (``u_rsp_fifo``)
 into ``cfg_clk``. Every register lives in the ``clk`` domain. The register
 file holds the shadow set, the active set that reads return, and the apply
