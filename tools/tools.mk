@@ -1,0 +1,58 @@
+# ==============================================================================
+# tools.mk
+# Tool names and command lines for the Makefile
+# ==============================================================================
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+
+SYNTH         := gatesyn
+SYNTH_VERSION  = $(shell $(SYNTH) --version)
+
+# $(call synthesize,OUT_DIR,SDC)
+# The run record makes a failed SDC command end the run, where it would else
+# only warn (SDC-002). The stage folder guides equivalence.
+synthesize = rm -rf $(1)/stages && env SYNTH_TOP='$(TOP)' SYNTH_DIR='$(1)' SYNTH_SDC='$(2)' \
+                 SYNTH_THREADS='$(THREADS)' SYNTH_LIBS='$(SLOW_LIBS) $(SRAM_LIB)' \
+                 SYNTH_LEFS='$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)' \
+                 SYNTH_FILES='$(RTL_FILES)' SYNTH_INCLUDES='$(RTL_INCLUDES)' \
+             $(SYNTH) --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 \
+             || { grep -E 'ERROR|FLOW-04|SDC-' $(1)/synth.log | tail -n 20; exit 1; }
+
+# ==============================================================================
+# Layout
+# ==============================================================================
+
+PNR         := laypnr
+PNR_VERSION  = $(shell $(PNR) --version)
+
+# $(call place_and_route,SCRIPT,LOG)
+place_and_route = $(PNR) -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1)
+
+# ==============================================================================
+# Simulation
+# ==============================================================================
+
+SIM         := poppy
+SIM_VERSION  = $(shell $(SIM) --version)
+
+# $(call simulate,FILE_LIST,BENCH_TOP,SEED)
+simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3)
+
+# ==============================================================================
+# Equivalence
+# ==============================================================================
+
+EQUIV         := eqcheck
+EQUIV_VERSION  = $(shell $(EQUIV) --version)
+
+# $(call prove,WORK_DIR,NETLIST,SCAN)
+# SCAN is 1 for a netlist with stitched chains, whose scan_en is held at 0 and
+# whose scan outputs are taken off both designs.
+prove = env EQUIV_TOP='$(TOP)' EQUIV_THREADS='$(THREADS)' EQUIV_WALL_S='$(EQUIV_WALL_S)' \
+            EQUIV_LIBS='$(SLOW_LIBS) $(SRAM_LIB)' EQUIV_STAGES='$(SYNTH_DIR)/stages' \
+            EQUIV_FILES='$(RTL_FILES)' EQUIV_INCLUDES='$(RTL_INCLUDES)' \
+        tools/equiv.sh $(1) $(2) $(3)
+
+EQUIV_WALL_S ?= 1800
