@@ -1,0 +1,191 @@
+# ==============================================================================
+# Makefile
+# Build and check targets of Andernach-TPL
+# ==============================================================================
+
+TOP       := andernach_tpl
+DESIGN    ?= design.json
+THREADS   ?= 4
+
+SIGNOFF        := signoff
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+FUNC_SDC := constraints/func.sdc
+
+SYNTH_DIR     := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+EQUIV_DIR     := build/equiv
+
+.DEFAULT_GOAL := synth
+
+# ==============================================================================
+# Kit views
+# ==============================================================================
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+
+# LVT first, then RVT, then SLVT. $(call kit_libs,CORNER)
+kit_libs = $(foreach vt,LVT RVT SLVT, \
+             $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+             $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+
+SLOW_LIBS := $(strip $(call kit_libs,SS))
+FAST_LIBS := $(strip $(call kit_libs,FF))
+
+TECH_LEF  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+SRAM_VIEW := $(LIB_DIR)/fakeregfile_64x64.lib
+SRAM_LEF  := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+SRAM_LIB  := $(SYNTH_DIR)/fakeregfile_64x64.lib
+
+# ==============================================================================
+# Design files
+# ==============================================================================
+
+design_list   = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]] or []))' $(DESIGN) $(1) 2>/dev/null)
+RTL_FILES    := $(call design_list,files)
+RTL_INCLUDES := $(call design_list,inc)
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# ==============================================================================
+# Content stamps
+# ==============================================================================
+
+# A stage reruns when the content of its inputs or its command changes. The
+# checkout is laid anew each session, so file dates say nothing. The stamp is
+# rewritten only when its hash changes, and stages depend on the stamp alone.
+# $(call stamp,FILES,TEXT)
+define stamp
+	$(file >$@.new,$(2))
+	@sha256sum $(1) >> $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+$(shell mkdir -p $(SYNTH_DIR) $(EQUIV_DIR))
+
+.PHONY: FORCE
+FORCE:
+
+# ==============================================================================
+# SRAM view without power
+# ==============================================================================
+
+# The kit's view charges 1.345 pJ on every clock edge. Every internal power
+# table and the leakage are set to zero, and sign-off adds the specification's
+# figure for each instance.
+define zero_power
+{
+    if (!power && /internal_power[ \t]*\(/) power = depth + 1
+    if (power && /values[ \t]*\(/) {
+        head = substr($$0, 1, index($$0, "\""))
+        tail = substr($$0, index($$0, "\"") + 1)
+        gsub(/[0-9.eE+-]+/, "0", tail)
+        $$0 = head tail
+    }
+    if (/leakage_power[ \t]*:/) sub(/:.*/, ": 0;")
+    print
+    depth += gsub(/\{/, "{") - gsub(/\}/, "}")
+    if (power && depth < power) power = 0
+}
+endef
+
+# $(call check_zero_power,LIB): every power table of LIB is zero
+check_zero_power = \
+	tables=$$(grep -cE '(rise|fall)_power *\(' $(1)); \
+	zeros=$$(grep -A3 -E '(rise|fall)_power *\(' $(1) | grep -cE 'values *\("0(, *0)*"\)'); \
+	leaks=$$(grep -E 'leakage_power *:' $(1) | grep -c '[1-9]'); \
+	if [ $$tables -eq 0 ] || [ $$zeros -ne $$tables ] || [ $$leaks -ne 0 ]; then \
+	    echo "$(1): $$zeros of $$tables power tables are zero, $$leaks leakage figures are not"; exit 1; \
+	fi
+
+$(SYNTH_DIR)/sram_lib.sha: FORCE
+	$(call stamp,$(SRAM_VIEW),$(zero_power))
+
+$(SRAM_LIB): $(SYNTH_DIR)/sram_lib.sha
+	$(file >$(SYNTH_DIR)/zero_power.awk,$(zero_power))
+	awk -f $(SYNTH_DIR)/zero_power.awk $(SRAM_VIEW) > $@.tmp
+	@$(call check_zero_power,$@.tmp)
+	mv -f $@.tmp $@
+
+.PHONY: sram-lib
+sram-lib: $(SRAM_LIB)
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+
+SYNTH_INPUTS = $(DESIGN) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SRAM_LIB)
+
+$(SYNTH_DIR)/inputs.sha: $(SRAM_LIB) FORCE
+	@test -n "$(RTL_FILES)" || { echo "$(DESIGN) lists no RTL files"; exit 1; }
+	$(call stamp,$(SYNTH_INPUTS),$(call synthesize,$(SYNTH_DIR),$(FUNC_SDC)) $(SYNTH_VERSION))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	$(call synthesize,$(SYNTH_DIR),$(FUNC_SDC))
+	@cat $(SYNTH_DIR)/summary.txt
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# ==============================================================================
+# Equivalence
+# ==============================================================================
+
+# The latest netlist is the placed, scan-stitched one that the flow's fragment
+# names as PLACED_NETLIST, else the synthesized one.
+EQUIV_RTL = $(DESIGN) $(RTL_FILES) tools/equiv.sh
+
+$(EQUIV_DIR)/synth.sha: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(EQUIV_RTL) $(SYNTH_NETLIST),$(call prove,$(EQUIV_DIR)/synth,$(SYNTH_NETLIST),0) $(EQUIV_VERSION))
+
+$(EQUIV_DIR)/synth/proved: $(EQUIV_DIR)/synth.sha
+	$(call prove,$(EQUIV_DIR)/synth,$(SYNTH_NETLIST),0)
+	touch $@
+
+$(EQUIV_DIR)/placed.sha: $(PLACED_NETLIST) $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(EQUIV_RTL) $(PLACED_NETLIST),$(call prove,$(EQUIV_DIR)/placed,$(PLACED_NETLIST),1) $(EQUIV_VERSION))
+
+$(EQUIV_DIR)/placed/proved: $(EQUIV_DIR)/placed.sha
+	$(call prove,$(EQUIV_DIR)/placed,$(PLACED_NETLIST),1)
+	touch $@
+
+.PHONY: equiv equiv-synth
+equiv: $(EQUIV_DIR)/$(if $(PLACED_NETLIST),placed,synth)/proved
+equiv-synth: $(EQUIV_DIR)/synth/proved
+
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+
+# The placed DEF once the flow's fragment names it as PLACED_DEF, else the
+# synthesized netlist
+EARLY_INPUT = $(or $(PLACED_DEF),$(SYNTH_NETLIST))
+
+.PHONY: bench early
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench
+
+early: $(SRAM_LIB) $(SYNTH_NETLIST) $(EARLY_INPUT)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(EARLY_INPUT)
+
+# ==============================================================================
+# Continuous integration
+# ==============================================================================
+
+# The layout stages (floorplan, place and the floorplan check) come from
+# flow/flow.mk.
+.PHONY: ci
+ci:
+	$(MAKE) bench
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) equiv
+	$(MAKE) early
+	$(MAKE) check-floorplan

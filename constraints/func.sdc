@@ -1,0 +1,149 @@
+# ==============================================================================
+# func.sdc
+# Functional mode constraints of andernach_tpl, in ps and fF
+# ==============================================================================
+
+source /opt/signoff/sdc.tcl
+
+set clk_period 941.17
+set cfg_period 4000.0
+
+# ==============================================================================
+# Clocks
+# ==============================================================================
+
+create_clock -name clk     -period $clk_period [get_ports clk]
+create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
+
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold   8 [all_clocks]
+
+# The two clocks are asynchronous. No clock group is declared, because it would
+# drop the bounds that the crossings below need.
+
+# ==============================================================================
+# Variation
+# ==============================================================================
+
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+
+# The SRAM has a typical view only, so it gets twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# ==============================================================================
+# Mode
+# ==============================================================================
+
+# Functional mode: clock gates follow their enables
+set_case_analysis 0 [get_ports test_mode]
+# Functional mode: scan flops take their functional data
+set_case_analysis 0 [get_ports scan_en]
+
+# ==============================================================================
+# Drivers and loads
+# ==============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 3 [all_outputs]
+
+# ==============================================================================
+# clk interfaces
+# ==============================================================================
+
+set clk_edge [at_mean_arrival clk]
+
+# Slice inputs
+set_input_delay  {*}$clk_edge -max [expr {0.42 * $clk_period}] [get_ports slice_data*]
+set_input_delay  {*}$clk_edge -min 0                            [get_ports slice_data*]
+
+# SYSREF
+set_input_delay  {*}$clk_edge -max [expr {0.45 * $clk_period}] [get_ports sysref]
+set_input_delay  {*}$clk_edge -min 0                            [get_ports sysref]
+
+# Lanes
+set_output_delay {*}$clk_edge -max [expr {0.40 * $clk_period}] [get_ports lane_*]
+set_output_delay {*}$clk_edge -min 0                            [get_ports lane_*]
+
+# Scan chains 0 to 15, idle in this mode
+set clk_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+                             scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+                             scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_input_delay  {*}$clk_edge -max [expr {0.40 * $clk_period}] $clk_scan_in
+set_input_delay  {*}$clk_edge -min 0                            $clk_scan_in
+set_output_delay {*}$clk_edge -max [expr {0.40 * $clk_period}] $clk_scan_out
+set_output_delay {*}$clk_edge -min 0                            $clk_scan_out
+
+# ==============================================================================
+# cfg_clk interfaces
+# ==============================================================================
+
+set cfg_edge [at_mean_arrival cfg_clk]
+
+# Configuration stream
+set_input_delay  {*}$cfg_edge -max [expr {0.45 * $cfg_period}] [get_ports {cfg_in_data* cfg_in_valid}]
+set_input_delay  {*}$cfg_edge -min 0                            [get_ports {cfg_in_data* cfg_in_valid}]
+set_output_delay {*}$cfg_edge -max [expr {0.45 * $cfg_period}] [get_ports cfg_in_ready]
+set_output_delay {*}$cfg_edge -min 0                            [get_ports cfg_in_ready]
+
+# Configuration responses
+set_input_delay  {*}$cfg_edge -max [expr {0.45 * $cfg_period}] [get_ports cfg_out_ready]
+set_input_delay  {*}$cfg_edge -min 0                            [get_ports cfg_out_ready]
+set_output_delay {*}$cfg_edge -max [expr {0.45 * $cfg_period}] [get_ports {cfg_out_data* cfg_out_valid}]
+set_output_delay {*}$cfg_edge -min 0                            [get_ports {cfg_out_data* cfg_out_valid}]
+
+# Scan chain 16, idle in this mode
+set_input_delay  {*}$cfg_edge -max [expr {0.40 * $cfg_period}] [get_ports {scan_in[16]}]
+set_input_delay  {*}$cfg_edge -min 0                            [get_ports {scan_in[16]}]
+set_output_delay {*}$cfg_edge -max [expr {0.40 * $cfg_period}] [get_ports {scan_out[16]}]
+set_output_delay {*}$cfg_edge -min 0                            [get_ports {scan_out[16]}]
+
+# ==============================================================================
+# Asynchronous inputs and crossings
+# ==============================================================================
+
+# rst_n and cfg_rst_n are asynchronous and reach only the reset synchronizers.
+# They get an arrival of 0 on clk, and their delay is bounded to one clk
+# period in place of the clock relation, so that a release reaches both stages
+# of a synchronizer on the same edge.
+set_input_delay {*}$clk_edge 0 [get_ports {rst_n cfg_rst_n}]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n cfg_rst_n}]
+# The synchronizers resolve the release, so no removal check applies.
+set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+
+# Command FIFO write pointer, Gray coded, into its clk synchronizer. One bit
+# moves per word, and one clk period keeps the bits within a sampling edge.
+set_max_delay -ignore_clock_latency $clk_period -from [get_cells u_cmd_fifo.write_gray_q*] -to [get_cells u_cmd_fifo.u_write_gray_sync.first_q*]
+# The synchronizer's first stage may go metastable, so no hold check applies.
+set_false_path -hold -from [get_cells u_cmd_fifo.write_gray_q*] -to [get_cells u_cmd_fifo.u_write_gray_sync.first_q*]
+
+# Command FIFO read pointer into its cfg_clk synchronizer, as above
+set_max_delay -ignore_clock_latency $clk_period -from [get_cells u_cmd_fifo.read_gray_q*] -to [get_cells u_cmd_fifo.u_read_gray_sync.first_q*]
+# No hold check into the synchronizer's first stage
+set_false_path -hold -from [get_cells u_cmd_fifo.read_gray_q*] -to [get_cells u_cmd_fifo.u_read_gray_sync.first_q*]
+
+# Response FIFO write pointer into its cfg_clk synchronizer, as above
+set_max_delay -ignore_clock_latency $clk_period -from [get_cells u_rsp_fifo.write_gray_q*] -to [get_cells u_rsp_fifo.u_write_gray_sync.first_q*]
+# No hold check into the synchronizer's first stage
+set_false_path -hold -from [get_cells u_rsp_fifo.write_gray_q*] -to [get_cells u_rsp_fifo.u_write_gray_sync.first_q*]
+
+# Response FIFO read pointer into its clk synchronizer, as above
+set_max_delay -ignore_clock_latency $clk_period -from [get_cells u_rsp_fifo.read_gray_q*] -to [get_cells u_rsp_fifo.u_read_gray_sync.first_q*]
+# No hold check into the synchronizer's first stage
+set_false_path -hold -from [get_cells u_rsp_fifo.read_gray_q*] -to [get_cells u_rsp_fifo.u_read_gray_sync.first_q*]
+
+# Command FIFO words. The packet engine reads a word on clk only once the
+# synchronized write pointer has passed it, at least two clk edges after the
+# write, so one clk period bounds them.
+set_max_delay -ignore_clock_latency $clk_period -from [get_cells u_cmd_fifo.storage_q*] -to [get_clocks clk]
+# A word holds still for two clk edges before it is read, so no hold check applies.
+set_false_path -hold -from [get_cells u_cmd_fifo.storage_q*] -to [get_clocks clk]
+
+# Response FIFO words, which drive cfg_out_data through the read multiplexer.
+# A word is offered two cfg_clk edges after its write at the earliest, so one
+# cfg_clk period, less the port's external share, bounds it.
+set_max_delay -ignore_clock_latency $cfg_period -from [get_cells u_rsp_fifo.storage_q*] -to [get_clocks cfg_clk]
+# A word holds still for two cfg_clk edges before it is offered, so no hold check applies.
+set_false_path -hold -from [get_cells u_rsp_fifo.storage_q*] -to [get_clocks cfg_clk]
