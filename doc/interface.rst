@@ -76,6 +76,10 @@ Ports                                             External share   Clock
 ``cfg_out_data``, ``cfg_out_valid``, ``cfg_in_ready`` 45% (1.8 ns) ``cfg_clk``
 ================================================= ================ ===========
 
+The scan ports get 40% of their clock's period outside, in both modes. The
+reset pins are asynchronous. They have no budget of their own, and their delay
+to the reset synchronizers is bounded to one ``clk`` period.
+
 The late revision of the block moves the lanes to the north edge and tightens
 the lane share to 48% and the slice share to 50%.
 
