@@ -1,0 +1,342 @@
+# ==============================================================================
+# common.tcl
+# Loading, saving and checks shared by the layout stages
+# ==============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+proc flow_input {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "the flow needs the environment variable $name"
+  }
+  return $::env($name)
+}
+
+proc flow_file {name} {
+  set path [flow_input $name]
+  if {![file readable $path]} {
+    error "$name names $path, which cannot be read"
+  }
+  return $path
+}
+
+set flow_dir [flow_input FLOW_DIR]
+set_thread_count [flow_input FLOW_THREADS]
+
+# ==============================================================================
+# Hooks
+# ==============================================================================
+
+# A tool-specific hook may stand in FLOW_HOOK_DIR under the step's name.
+proc run_hook {name} {
+  if {![info exists ::env(FLOW_HOOK_DIR)] || $::env(FLOW_HOOK_DIR) eq ""} {
+    return
+  }
+  set path [file join $::env(FLOW_HOOK_DIR) $name.tcl]
+  if {[file exists $path]} {
+    puts "hook $path"
+    uplevel #0 [list source $path]
+  }
+}
+
+# ==============================================================================
+# Kit, design and constraints
+# ==============================================================================
+
+proc read_libraries {} {
+  define_corners ss ff
+  foreach path [flow_input FLOW_LIBS_SS] {
+    read_liberty -corner ss $path
+  }
+  foreach path [flow_input FLOW_LIBS_FF] {
+    read_liberty -corner ff $path
+  }
+
+  # The SRAM has a typical view only, so both corners read it.
+  set sram_lib [flow_file FLOW_SRAM_LIB]
+  read_liberty -corner ss $sram_lib
+  read_liberty -corner ff $sram_lib
+}
+
+proc read_physical_views {} {
+  foreach path [flow_input FLOW_LEFS] {
+    read_lef $path
+  }
+}
+
+proc set_wire_values {} {
+  source [file join [flow_input FLOW_PLATFORM] setRC.tcl]
+  set_layer_rc -layer M8 -resistance $::m8_resistance
+  set_layer_rc -layer M9 -resistance $::m9_resistance
+}
+
+# Constraints that name no object only warn in the timer, so the warnings are
+# collected and turned into an error.
+proc read_constraints {} {
+  set sdc [flow_file FLOW_SDC]
+  tee -variable messages [list read_sdc $sdc]
+  set missing {}
+  foreach line [split $messages "\n"] {
+    if {[regexp {not found} $line]} {
+      lappend missing $line
+    }
+  }
+  if {[llength $missing] > 0} {
+    puts [join $missing "\n"]
+    error "[llength $missing] constraints in $sdc match nothing"
+  }
+}
+
+proc check_constraints {stage} {
+  set report [file join $::flow_dir reports $stage.check_setup.rpt]
+  file mkdir [file dirname $report]
+  tee -file $report -quiet {check_setup -verbose}
+  set counts {}
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^Warning: There (?:are|is) (\d+) (.*)\.$} $line -> count what]} {
+      lappend counts "$count $what"
+    } elseif {[regexp {^Warning} $line]} {
+      lappend counts $line
+    }
+  }
+  close $channel
+  if {[llength $counts] > 0} {
+    puts [join $counts "\n"]
+    error "check_setup is not clean after $stage, see $report"
+  }
+}
+
+proc set_cell_rules {} {
+  set_dont_use $::dont_use_cells
+  set_wire_values
+}
+
+proc load_stage {stage} {
+  read_libraries
+  read_db [file join $::flow_dir $stage.odb]
+  read_constraints
+  set_cell_rules
+}
+
+proc save_stage {stage} {
+  write_db [file join $::flow_dir $stage.odb]
+  write_def [file join $::flow_dir $stage.def]
+}
+
+# ==============================================================================
+# Checks
+# ==============================================================================
+
+# Cells that are not yet legal sit off the rails, so the grid's own check waits
+# for a legal placement.
+proc check_supplies {{grid 1}} {
+  set block [ord::get_db_block]
+  set open {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set wanted [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+      if {$net eq "NULL" || [$net getName] ne $wanted} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open] > 0} {
+    puts [join [lrange $open 0 19] "\n"]
+    error "[llength $open] supply pins are not on their supply net"
+  }
+  if {!$grid} {
+    return
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file [file join $::flow_dir reports grid_$net.rpt]
+  }
+}
+
+proc microns_to_dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc dbu_to_microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# SRAM columns stand on the west core edge, one after the other, with a channel
+# after each column that faces east. Returns x of each column and the east edge.
+proc sram_columns {} {
+  set core [[ord::get_db_block] getCoreArea]
+  set width [[[ord::get_db] findMaster $::sram_master] getWidth]
+  set x [$core xMin]
+  set columns {}
+  for {set column 0} {$column < $::sram_columns} {incr column} {
+    lappend columns $x
+    set x [expr {$x + $width}]
+    if {[lindex $::channel_after_column $column]} {
+      set x [expr {$x + [microns_to_dbu $::channel_width]}]
+    }
+  }
+  return [list $columns $x]
+}
+
+# Slice s uses the SRAM in row floor(s / columns) and column s mod columns.
+proc sram_sites {} {
+  set core [[ord::get_db_block] getCoreArea]
+  set height [[[ord::get_db] findMaster $::sram_master] getHeight]
+  set columns [lindex [sram_columns] 0]
+  set sites [dict create]
+  for {set slice 0} {$slice < $::sram_rows * $::sram_columns} {incr slice} {
+    set row [expr {$slice / $::sram_columns}]
+    set column [expr {$slice % $::sram_columns}]
+    dict set sites $slice [list [lindex $columns $column] [expr {[$core yMin] + $row * $height}]]
+  }
+  return $sites
+}
+
+proc sram_slice {inst} {
+  if {![regexp {g_slice\\?\[(\d+)\\?\]} [$inst getName] -> slice]} {
+    error "SRAM [$inst getName] names no slice"
+  }
+  return $slice
+}
+
+proc sram_instances {} {
+  set srams {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::sram_master} {
+      lappend srams $inst
+    }
+  }
+  return $srams
+}
+
+# Each SRAM must sit in its slice's row and column, in the orientation of its
+# column, inside the core, on the manufacturing grid and clear of the others.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set grid [$tech getManufacturingGrid]
+  set core [$block getCoreArea]
+  set faults {}
+  set boxes {}
+  set sites [sram_sites]
+  foreach inst [sram_instances] {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set slice [sram_slice $inst]
+    set row [expr {$slice / $::sram_columns}]
+    set column [expr {$slice % $::sram_columns}]
+    set x [$box xMin]
+    set y [$box yMin]
+    if {[dict get $sites $slice] ne [list $x $y]} {
+      lappend faults "$name is not at its place in row $row, column $column"
+    }
+    if {[$inst getOrient] ne [lindex $::sram_orientations $column]} {
+      lappend faults "$name is [$inst getOrient], column $column wants [lindex $::sram_orientations $column]"
+    }
+    if {$x % $grid != 0 || $y % $grid != 0} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    if {$x < [$core xMin] || $y < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name reaches outside the core"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is not fixed"
+    }
+    foreach {other other_box} $boxes {
+      if {$x < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax]
+          && $y < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+        lappend faults "$name overlaps $other"
+      }
+    }
+    lappend boxes $name [list $x $y [$box xMax] [$box yMax]]
+  }
+  set expected [expr {$::sram_rows * $::sram_columns}]
+  if {[llength [sram_instances]] != $expected} {
+    lappend faults "[llength [sram_instances]] SRAMs found, $expected planned"
+  }
+  if {[llength $faults] > 0} {
+    puts [join $faults "\n"]
+    error "[llength $faults] faults in the SRAM placement"
+  }
+}
+
+proc report_stage {stage} {
+  set report [file join $::flow_dir reports $stage.timing.rpt]
+  file mkdir [file dirname $report]
+  tee -file $report -quiet {report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}}
+  tee -file $report -append -quiet {report_checks -path_delay min -group_path_count 5}
+  tee -file $report -append -quiet {report_tns}
+  tee -file $report -append -quiet {report_worst_slack -max}
+  tee -file $report -append -quiet {report_worst_slack -min}
+  tee -file $report -append -quiet {report_design_area}
+  puts [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $stage \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+  report_design_area
+}
+
+# ==============================================================================
+# Densities
+# ==============================================================================
+
+proc region_density {box} {
+  lassign $box x0 y0 x1 y1
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set bbox [$inst getBBox]
+    set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+    set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set area [expr {$area + double([$bbox dx]) * [$bbox dy]}]
+    }
+  }
+  return [expr {$area / (double($x1 - $x0) * ($y1 - $y0))}]
+}
+
+# Channels between the SRAM columns, the crossbar and the lane band
+proc layout_regions {} {
+  set core [[ord::get_db_block] getCoreArea]
+  set width [[[ord::get_db] findMaster $::sram_master] getWidth]
+  set height [[[ord::get_db] findMaster $::sram_master] getHeight]
+  lassign [sram_columns] columns field_east
+  set lane_west [expr {[$core xMax] - [microns_to_dbu $::lane_band_width]}]
+  set regions {}
+  set letter 0
+  foreach x $columns channel $::channel_after_column {
+    if {$channel} {
+      set name "channel_[string index ABCDEFGH $letter]"
+      lappend regions $name [list [expr {$x + $width}] [$core yMin] \
+        [expr {$x + $width + [microns_to_dbu $::channel_width]}] [expr {[$core yMin] + $::sram_rows * $height}]]
+      incr letter
+    }
+  }
+  lappend regions crossbar [list $field_east [$core yMin] $lane_west [$core yMax]]
+  lappend regions lane_band [list $lane_west [$core yMin] [$core xMax] [$core yMax]]
+  return $regions
+}
+
+proc report_densities {stage} {
+  set report [file join $::flow_dir reports $stage.density.rpt]
+  set channel [open $report w]
+  puts $channel [format "%-12s %8s" region density]
+  set lane_density 0
+  foreach {name box} [layout_regions] {
+    set density [region_density $box]
+    puts $channel [format "%-12s %7.1f%%" $name [expr {100 * $density}]]
+    puts [format "density: %-12s %5.1f %%" $name [expr {100 * $density}]]
+    if {$name eq "lane_band"} {
+      set lane_density $density
+    }
+  }
+  close $channel
+  if {$lane_density > $::lane_band_density} {
+    error "the lane band is [format %.1f [expr {100 * $lane_density}]]% full, above [expr {100 * $::lane_band_density}]%"
+  }
+}

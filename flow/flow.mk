@@ -1,0 +1,120 @@
+# ==============================================================================
+# flow.mk
+# Layout stages from the synthesized netlist to placement
+# ==============================================================================
+
+# ==============================================================================
+# Inputs
+# ==============================================================================
+
+FLOW_DIR        ?= build/flow
+FLOW_THREADS    ?= $(or $(THREADS),8)
+FLOW_NETLIST    ?= $(or $(SYNTH_NETLIST),build/synth/andernach_tpl.v)
+FLOW_SDC        ?= $(or $(FUNC_SDC),constraints/func.sdc)
+FLOW_PLATFORM   ?= $(FLOW_HOME)/platforms/asap7
+FLOW_SRAM_LIB   ?= $(or $(SRAM_LIB),$(FLOW_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib)
+FLOW_HOOK_DIR   ?=
+FLOW_PICTURE    ?= runs/andernach_tpl_placed.png
+OPENROAD        ?= openroad
+PYTHON          ?= python3
+
+flow_lib_dir     = $(FLOW_PLATFORM)/lib/NLDM
+flow_lef_dir     = $(FLOW_PLATFORM)/lef
+flow_libs        = $(foreach vt,LVT RVT SLVT,$(addprefix $(flow_lib_dir)/asap7sc7p5t_, \
+                     SEQ_$(vt)_$(1)_nldm_220123.lib INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                     AO_$(vt)_$(1)_nldm_211120.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                     SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))
+
+FLOW_LEFS       ?= $(or $(strip $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)), \
+                     $(flow_lef_dir)/asap7_tech_1x_201209.lef \
+                     $(foreach vt,L R SL,$(flow_lef_dir)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                     $(flow_lef_dir)/fakeregfile_64x64.lef)
+FLOW_LIBS_SS    ?= $(or $(SLOW_LIBS),$(call flow_libs,SS))
+FLOW_LIBS_FF    ?= $(or $(FAST_LIBS),$(call flow_libs,FF))
+
+export FLOW_DIR FLOW_THREADS FLOW_NETLIST FLOW_SDC FLOW_PLATFORM FLOW_SRAM_LIB FLOW_HOOK_DIR
+export FLOW_LEFS FLOW_LIBS_SS FLOW_LIBS_FF
+
+# The placed, scan-stitched design for equivalence and the early sign-off
+PLACED_NETLIST  := $(FLOW_DIR)/3_place.v
+PLACED_DEF      := $(FLOW_DIR)/3_place.def
+
+$(shell mkdir -p $(FLOW_DIR)/reports)
+
+flow_scripts     = flow/common.tcl flow/settings.tcl flow/scan.tcl
+flow_views       = $(FLOW_LEFS) $(FLOW_LIBS_SS) $(FLOW_LIBS_FF) $(FLOW_SRAM_LIB)
+
+# $(call flow_stage,SCRIPT,STAGE)
+# Each stage reads the database of the one before it and writes its own, with
+# a DEF beside it, so that any stage reruns alone.
+define flow_stage
+	$(if $(value place_and_route),,$(error no place_and_route command, which tools/tools.mk defines))
+	@mkdir -p $(FLOW_DIR)/reports
+	@echo "layout: $(2)"
+	@$(call place_and_route,flow/$(1).tcl,$(FLOW_DIR)/$(2).log) > /dev/null 2> $(FLOW_DIR)/$(2).stderr \
+	  || { tail -n 30 $(FLOW_DIR)/$(2).log; cat $(FLOW_DIR)/$(2).stderr; exit 1; }
+	@grep -E '^(floorplan|scan|place|density|route|[0-9]_[a-z_]+):' $(FLOW_DIR)/$(2).log || true
+endef
+
+# ==============================================================================
+# Stages
+# ==============================================================================
+
+.PHONY: floorplan global-place place route-estimate layout-picture check-floorplan check-floorplan-cases
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+global-place: $(FLOW_DIR)/2_place_global.odb
+place: $(FLOW_DIR)/3_place.odb
+route-estimate: $(FLOW_DIR)/4_route_estimate.ok
+
+$(FLOW_DIR)/1_floorplan.sha: $(FLOW_NETLIST) $(FLOW_SRAM_LIB) FORCE
+	$(call stamp,$(FLOW_NETLIST) $(FLOW_SDC) flow/floorplan.tcl $(flow_scripts) $(flow_views),$(FLOW_THREADS))
+
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_floorplan.sha
+	$(call flow_stage,floorplan,1_floorplan)
+
+$(FLOW_DIR)/2_place_global.sha: FORCE
+	$(call stamp,flow/place_global.tcl $(flow_scripts),$(FLOW_THREADS))
+
+$(FLOW_DIR)/2_place_global.odb: $(FLOW_DIR)/2_place_global.sha $(FLOW_DIR)/1_floorplan.odb
+	$(call flow_stage,place_global,2_place_global)
+
+$(FLOW_DIR)/3_place.sha: FORCE
+	$(call stamp,flow/place_detail.tcl $(flow_scripts),$(FLOW_THREADS))
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.sha $(FLOW_DIR)/2_place_global.odb
+	$(call flow_stage,place_detail,3_place)
+
+$(PLACED_NETLIST) $(PLACED_DEF): $(FLOW_DIR)/3_place.odb
+	@test -s $@
+
+$(FLOW_DIR)/4_route_estimate.sha: FORCE
+	$(call stamp,flow/route_estimate.tcl $(flow_scripts),$(FLOW_THREADS))
+
+# The report is written before the limits are judged, so success leaves a stamp.
+$(FLOW_DIR)/4_route_estimate.ok: $(FLOW_DIR)/4_route_estimate.sha $(FLOW_DIR)/3_place.odb
+	@rm -f $@
+	$(call flow_stage,route_estimate,4_route_estimate)
+	@touch $@
+
+# ==============================================================================
+# Picture and checks
+# ==============================================================================
+
+# The viewer leaves out cells under about a pixel, so the picture is drawn large
+# and then halved.
+layout-picture: $(PLACED_DEF)
+	@mkdir -p $(dir $(FLOW_PICTURE))
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$(FLOW_DIR)/placed_full.png PICTURE_WIDTH=1200 \
+	  $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/picture.tcl \
+	  > $(FLOW_DIR)/picture.log 2>&1 || { tail -n 20 $(FLOW_DIR)/picture.log; exit 1; }
+	$(PYTHON) scripts/shrink_picture.py $(FLOW_DIR)/placed_full.png $(FLOW_PICTURE)
+
+flow_check_args  = --settings flow/settings.tcl --floorplan $(FLOW_DIR)/1_floorplan.def \
+                   --chains $(FLOW_DIR)/scan_chains.txt --lef $(FLOW_LEFS)
+
+check-floorplan: $(PLACED_DEF)
+	$(PYTHON) scripts/check_floorplan.py $(flow_check_args) --placement $(PLACED_DEF)
+
+check-floorplan-cases: $(PLACED_DEF)
+	PYTHON=$(PYTHON) scripts/check_floorplan_cases.sh $(FLOW_DIR)/cases $(PLACED_DEF) $(flow_check_args)
