@@ -16,26 +16,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.94117, "target_ns": 0.94117},
-    {"port": "cfg_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 0.94117,
+      "target_ns": 0.94117
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "cfg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tb_andernach_tpl",
-    "files": ["tb/tpl_bench_pkg.sv", "tb/tb_andernach_tpl.sv"],
+    "files": [
+      "tb/tpl_bench_pkg.sv",
+      "tb/tb_andernach_tpl.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=delays",
+      "+test=factor",
+      "+test=tables",
+      "+test=sysref",
+      "+test=packets",
+      "+test=resets",
+      "+test=reset_min",
+      "+test=crossbar",
+      "+test=scan_mode",
+      "+test=resets +seed=2",
+      "+test=reset_min +seed=3"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/andernach_tpl_model.py",
-  "macros": ["fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
