@@ -168,9 +168,15 @@ equiv-synth: $(EQUIV_DIR)/synth/proved
 # synthesized netlist
 EARLY_INPUT = $(or $(PLACED_DEF),$(SYNTH_NETLIST))
 
-.PHONY: bench early
+.PHONY: bench early model-test
+
+BENCH_CHECKS ?= lock,design,bench
+
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/bench --only $(BENCH_CHECKS)
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
 early: $(SRAM_LIB) $(SYNTH_NETLIST) $(EARLY_INPUT)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(EARLY_INPUT)
@@ -183,9 +189,11 @@ early: $(SRAM_LIB) $(SYNTH_NETLIST) $(EARLY_INPUT)
 # flow/flow.mk.
 .PHONY: ci
 ci:
+	$(MAKE) model-test
 	$(MAKE) bench
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-cases
