@@ -146,7 +146,8 @@ A frame is ``FRAME_LEN`` lane cycles long, or 8 if ``FRAME_LEN`` is below 8.
 ``lane_frame_count`` holds the frame's number in every cycle of the frame. The
 number counts up by one at each frame start and wraps from 255 to 0. The first
 frame after a reset is number 0. It starts no later than 16 cycles after
-``rst_n`` rises.
+``rst_n`` rises, and until then ``lane_frame_start``, ``lane_frame_count`` and
+``lane_valid`` are 0.
 
 ``sysref`` is captured on every ``clk`` edge. When it is captured high on edge
 ``s`` after being captured low on edge ``s - 1``, the frames restart. The
@@ -163,7 +164,8 @@ Configuration streams
 Both streams transfer one word on each rising edge of ``cfg_clk`` at which
 valid and ready are both high. Once ``cfg_out_valid`` is high, it stays high
 and ``cfg_out_data`` holds still until the word is taken, unless a reset
-intervenes. The host may raise and drop ``cfg_in_valid`` at will.
+intervenes. ``cfg_out_data`` is defined only while ``cfg_out_valid`` is high,
+and may change on ``clk`` edges while it is low. The host may raise and drop ``cfg_in_valid`` at will.
 ``cfg_in_ready`` may be low at any time, for example while a table set is
 being applied.
 
@@ -228,8 +230,9 @@ including one made by ``sysref``. Every lane frame is built from exactly one
 table set. The set changes at a lane frame start ``F`` that comes after the
 last payload word was transferred on ``cfg_in``. The write's response, with
 status OK, is sent once ``F`` has reached the lane pins, so every lane frame
-that starts after the response is sent uses the new set. The block takes no
-further configuration word between the end of a write and its response. At the
+that starts after the response is sent uses the new set. The packet engine
+takes no further word between the end of a write and its response, so
+``cfg_in_ready`` falls once the 8 words of the command FIFO are full. At the
 shortest frame this wait is at most one frame and 7 ``clk`` cycles.
 
 A new ``FRAME_LEN`` already sets the length of the frame that starts at ``F``.
@@ -263,7 +266,8 @@ The reset value of ``POSITION[p]`` is ``2 (p mod 24) + p / 24``, which places
 sample 0 of every slice in positions 0 to 23 and sample 1 in positions 24 to
 47. ``STATUS.LANES_VALID`` is 1 when no hold-off is running.
 ``STATUS.SYSREF_SEEN`` is 1 after the first ``sysref`` restart since ``rst_n``
-was last released.
+was last released. Both bits are sampled in the ``clk`` domain when the read is
+parsed, which is within 16 ``clk`` cycles of the change that they report.
 
 Resets
 ======
@@ -305,7 +309,8 @@ Test mode
 
 ``test_mode`` and ``scan_en`` are 0 in function. In scan test ``test_mode`` is
 1, which opens every clock gate and holds every reset synchronizer released,
-and ``scan_en`` selects shift. The 17 chains run from ``scan_in[i]`` to
+so neither reset pin has any effect, and ``scan_en`` selects shift. With
+``scan_en`` at 0 the block then works as in function. The 17 chains run from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 15 are clocked by ``clk`` and chain 16 by
 ``cfg_clk``. Each stage of a chain inverts. The reset synchronizers are not
 on the chains.
