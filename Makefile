@@ -170,7 +170,7 @@ EARLY_INPUT = $(or $(PLACED_DEF),$(SYNTH_NETLIST))
 
 .PHONY: bench early model-test
 
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,mutants
 
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/bench --only $(BENCH_CHECKS)
