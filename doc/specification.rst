@@ -244,36 +244,93 @@ must fit in the remaining 461 ps.
 Physical design
 ===============
 
+Outline
+-------
+
 The core is a rectangle of 1.6 to 1, long east to west, sized so that the
-standard cells and SRAMs fill 45% of it at the floorplan. The data flows west
-to east, and the floorplan follows it in four bands.
+standard cells and SRAMs fill 45% of it at the floorplan. The first synthesis
+gives 9,520 um2 of cells once the flops are swapped for scan flops, and the 24
+SRAMs take 5,618 um2 by their outline. The sizes below follow.
+
+======================== ================================== ============
+Quantity                 Derivation                         Value
+======================== ================================== ============
+Core area                (9,520 + 5,618) / 0.45             33,640 um2
+Core width               square root of 1.6 x area          232.0 um
+Core height              width / 1.6                        145.0 um
+SRAM column height       4 x 28 um                          112 um
+Rows above the SRAMs     145.0 - 112                        33 um
+SRAM field width         6 x 8.36 + 3 channels of 15.3      97 um
+Lane band width          planned                            25 um
+Crossbar band width      232.0 - 97 - 25                    110 um
+======================== ================================== ============
+
+The data flows west to east, and the floorplan follows it in four bands.
 
 ================= ====================================================
 Band              Contents
 ================= ====================================================
 SRAM field        six SRAM columns of four, three logic channels
 Crossbar          twelve lane rows crossing twelve bit columns
-Lane band         lane registers, lane clock gates, lane pins
+Lane band         lane registers, lane clock gates, lane port buffers
 South strip       FIFOs, packet engine, register file, frame timer
 ================= ====================================================
+
+SRAM field
+----------
 
 The SRAMs stand upright, because their pins lie on one vertical M4 edge and M4
 runs east to west. Four stack without gaps into a column 112 um tall, flush
 with the south core edge. The first column stands flush with the west core edge
 with its pins facing east. The columns then pair back to back, so that three
 channels each face two columns of pins. Each channel holds the input
-registers, skew-buffer control and reconciliation of eight slices and is at
-least 15 um wide, because a row under 14 um gets no tap cells.
+registers, skew-buffer control and reconciliation of eight slices. It is 15.3
+um wide, because a row under 14 um gets no tap cells, and the halo of 0.54 um
+on each SRAM leaves rows of 14.2 um. Slice ``s`` uses the SRAM in row
+``floor(s / 6)`` and column ``s mod 6``.
+
+Pins
+----
 
 Slice pins lie on the west edge level with their slice's SRAM row, in slice
-order from south to north. Lane pins lie on the east edge in lane order from
-south to north. Configuration, ``sysref`` and test pins share the south edge,
-and the clock pin sits at the southwest corner. Signals use M1 to M7. Power
-uses M8 and M9 straps, with via stacks to the M1 and M2 rails and to the SRAMs'
-M4 supply pins. The static IR drop is held to 2.5% of 0.7 V (17.5 mV) on each
-rail, with 1.5 mW for each SRAM.
+order from south to north, on M4 and M6. The 672 slice pins share 112 um, one
+every 0.17 um, against track pitches of 48 and 64 nm on the two layers. Lane
+pins lie on the east edge in lane order from south to north on M4 and M6, 597
+pins in 145 um. Configuration, ``sysref`` and test pins share the south edge
+on M5 and M7, and the clock pin sits at the southwest corner. Every switching
+port has a buffer beside it.
 
-The late revision moves the lanes to the east half of the north edge. The base
-layout keeps the lane band at 50% placement density or less and M4 to M7 at
-80% use or less over the crossbar and lane band, so that the rerouted lane
-wires and their repeaters fit.
+Power grid
+----------
+
+Signals use M1 to M7. Power uses M1 and M2 rails and M9 straps, with via
+stacks from the straps to the rails and to the SRAMs' M4 supply pins. M9
+straps are 0.8 um wide, in VDD and VSS pairs every 12 um over the logic and two
+pairs over each channel. M8 carries no straps. It runs parallel to the rails
+and to the SRAMs' M4 supply pins, so a strap there would cover the via stacks
+that feed them. The block's supply pins are its M9 straps, and the die must
+feed them along their length.
+
+The static IR drop is held to 2.5% of 0.7 V (17.5 mV) on each rail, with 1.5
+mW for each SRAM (36 mW for 24). An estimate from placement, at 88 mW of logic
+and the SRAM power fed along the M9 pins, gave about 1.4% on each rail. The
+figure signed off comes from the workload's activity after routing.
+
+Late change
+-----------
+
+The late revision moves the lanes to the east half of the north edge. The
+base layout keeps the lane band at 50% placement density or less and M4 to M7
+at 80% use or less over the crossbar and lane band, so that the rerouted lane
+wires and their repeaters fit. Each lane output buffer (``BUFx5``) drives at
+most half the resistance of a 215 um route, 6.95 kohm, which is the longest
+route from the lane band to the north edge.
+
+The lane budget of the late revision leaves 52% of the period inside the
+block, 489 ps, less 28 ps of uncertainty. Counted from the mean clock arrival,
+the lane register's clock-to-output (about 50 ps at SS), the port buffer
+(about 20 ps) and the route, whose distributed RC is about 150 ps at 215 um
+without repeaters, need about 220 ps of the 461 ps. A lane register whose
+clock arrives more than about 240 ps after the mean would miss, so the base
+layout's clock tree must keep the lane registers within that of the mean
+arrival.

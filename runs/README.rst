@@ -1,0 +1,27 @@
+==============================================================================
+Andernach-TPL runs
+==============================================================================
+
+.. sectnum::
+
+Each run that decided something has a record in this folder. The table lists
+every run of the base revision. Slacks are at SS in ps, hold at FF, and
+overflow is the global router's count of gcell edges short of tracks. A dash
+means that the stage was not reached.
+
+Run table
+=========
+
+The runs are listed in the order in which they were made.
+
+=========== ================ ======= ====== ====== ======== ===== ========== ====================
+Run         Stage reached    WNS     TNS    Hold   Overflow DRC   Area um2   Record
+=========== ================ ======= ====== ====== ======== ===== ========== ====================
+synth-16    synthesis        -       -      -      -        -     4,267      ``synth_1.rst``
+synth-1     synthesis        -7.9    -17.8  -      -        -     8,507      ``synth_1.rst``
+place-1     placement        +54.7   0      -6.9   0        -     9,520      ``place_1.rst``
+=========== ================ ======= ====== ====== ======== ===== ========== ====================
+
+Area is the standard-cell area without the SRAMs (5,618 um2 by their LEF
+outline). Synthesis slacks use ideal clocks and wire estimates by fan-out.
+Placement slacks use ideal clocks and wires estimated from placement.
