@@ -25,9 +25,9 @@ No. Failing case                                          Severity Fix          
     in part at the boundary.                                       of a write until the apply reaches the lanes
 3   Apply strobes spread over six cycles mix two table    medium   Frame counter at the align stage, frame-start    ``tables``, ``sysref``
     sets when a packet or SYSREF comes near a boundary.            and apply bits travel with the samples
-4   A cut or rejected packet leaves a partial shadow that high     A cut or rejected packet reloads the shadow      ``packets``, ``reset_cfg``
+4   A cut or rejected packet leaves a partial shadow that high     A cut or rejected packet reloads the shadow      ``packets``, ``resets``
     the next apply makes active.                                   from the active set
-5   A reset of one domain let the config ports take words high     Config logic of both domains reset by either     ``reset_main``, ``reset_cfg``,
+5   A reset of one domain let the config ports take words high     Config logic of both domains reset by either     ``resets``, ``reset_min``,
     for two or three cycles, and a lone config reset               pin, FIFO halves together, ports gated by the    sign-off crossings
     made a Gray pointer jump.                                      ``cfg_clk`` synchronizer
 6   At 16 slices the block delivers 32 samples per cycle  medium   Throughput is 2 x ``NUM_SLICES``, and the count  ``workload``
@@ -57,11 +57,11 @@ specification.
 === ===================================================== ======== ================================================ ==============================
 No. Failing case                                          Severity Fix                                              Covered by
 === ===================================================== ======== ================================================ ==============================
-14  After a reset in mid-packet the host's next payload   high     Bit 31 of every word marks a packet start, and   ``reset_main``, ``reset_cfg``
+14  After a reset in mid-packet the host's next payload   high     Bit 31 of every word marks a packet start, and   ``resets``
     word is parsed as a header.                                    after a reset words are discarded until one
-15  A config reset alone clears the shadow while a table  high     Register file and apply state are reset by       ``reset_cfg``
+15  A config reset alone clears the shadow while a table  high     Register file and apply state are reset by       ``resets``
     switch is still travelling down the pipeline.                  ``rst_n`` alone, and a started apply completes
-16  ``rst_n`` alone drops ``cfg_out_valid`` between       medium   ``rst_n`` reaches the ``cfg_clk`` side through   ``reset_main``, sign-off
+16  ``rst_n`` alone drops ``cfg_out_valid`` between       medium   ``rst_n`` reaches the ``cfg_clk`` side through   ``resets``, sign-off
     ``cfg_clk`` edges while the host runs.                         the synchronizer's data input, so the ports      crossings
                                                                    change only on ``cfg_clk`` edges
 17  The lane output budget does not say whether it counts medium   Port budgets count from the mean clock arrival   Sign-off ``sdc`` and timing of

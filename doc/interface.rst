@@ -66,15 +66,15 @@ block's registers. The top level must therefore deliver ``clk`` and
 matched. The external share of the period is given in the next table. The
 block has the rest, less the uncertainty.
 
-================================================= ================ ===========
-Ports                                             External share   Clock
-================================================= ================ ===========
-``slice_data``                                    42% (395 ps)     ``clk``
-``sysref``                                        45% (424 ps)     ``clk``
-``lane_*``                                        40% (376 ps)     ``clk``
-``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready`` 45% (1.8 ns)  ``cfg_clk``
-``cfg_out_data``, ``cfg_out_valid``, ``cfg_in_ready`` 45% (1.8 ns) ``cfg_clk``
-================================================= ================ ===========
+====================================================== ============== ===========
+Ports                                                  External share Clock
+====================================================== ============== ===========
+``slice_data``                                         42% (395 ps)   ``clk``
+``sysref``                                             45% (424 ps)   ``clk``
+``lane_*``                                             40% (376 ps)   ``clk``
+``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready``   45% (1.8 ns)   ``cfg_clk``
+``cfg_out_data``, ``cfg_out_valid``, ``cfg_in_ready``  45% (1.8 ns)   ``cfg_clk``
+====================================================== ============== ===========
 
 The scan ports get 40% of their clock's period outside, in both modes. The
 reset pins are asynchronous. They have no budget of their own, and their delay
