@@ -155,7 +155,9 @@ capture before the first edge after a reset counts as low. The lane
 cycle loaded on edge ``s + 9`` is then a frame start with number 0. This is
 the lane cycle whose samples, at a delay of 0, were captured on edge ``s``.
 The frame that was running ends early. A ``sysref`` that stays high restarts
-the frames once. ``STATUS.SYSREF_SEEN`` is set by the first restart after a
+the frames once. A restart that falls on the cycle of a regular frame start gives a single
+frame start, numbered 0. A table set waiting for a frame start takes the
+restarted one. ``STATUS.SYSREF_SEEN`` is set by the first restart after a
 reset.
 
 Configuration streams
@@ -202,6 +204,10 @@ reserved         24          0
 LEN              23:16       the request's LEN
 ADDR             15:0        the request's ADDR
 ================ =========== ==================================================
+
+Responses are never dropped for back pressure. While ``cfg_out_ready`` is low
+the packet engine stops once the 8-word response FIFO is full, and
+``cfg_in_ready`` then falls once the 8-word command FIFO is full.
 
 Read data words have bit 31 at 0 and the register value, zero-extended, in bits
 30:0. A header is checked in the order below, and the first rule that applies
