@@ -37,6 +37,10 @@ place_and_route = $(PNR) -no_init -no_splash -exit -threads $(THREADS) -log $(2)
 SIM         := poppy
 SIM_VERSION  = $(shell $(SIM) --version)
 
+# Netlists run without their timing checks; threads follow the checks' count.
+SIM_GATE_FLAGS   = -nospecify
+SIM_THREAD_FLAGS = --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
+
 # $(call simulate,FILE_LIST,BENCH_TOP,SEED)
 simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3)
 
