@@ -53,6 +53,7 @@ RTL_INCLUDES := $(call design_list,inc)
 
 include tools/tools.mk
 -include flow/flow.mk
+include scripts/checks.mk
 
 # ==============================================================================
 # Content stamps

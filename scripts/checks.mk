@@ -1,0 +1,200 @@
+# ==============================================================================
+# checks.mk
+# Project checks beyond the sign-off command
+# ==============================================================================
+
+CHECK_DIR      := build/checks
+CHECK_THREADS  ?= $(or $(THREADS),2)
+CHECK_SEED     ?= 1
+CHECK_PYTHON   ?= $(or $(PYTHON),python3)
+CHECK_OPENROAD ?= $(or $(OPENROAD),openroad)
+
+CHECK_NETLIST  ?= $(or $(PLACED_NETLIST),build/flow/3_place.v)
+CHECK_CHAINS   ?= $(or $(FLOW_DIR),build/flow)/scan_chains.txt
+CHECK_PLATFORM ?= $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
+CHECK_SRAM     ?= fakeregfile_64x64
+CHECK_SRAM_LIB ?= $(or $(SRAM_LIB),build/synth/fakeregfile_64x64.lib)
+CHECK_SDC      ?= $(or $(FUNC_SDC),constraints/func.sdc)
+RTL_FILES      ?= $(shell $(CHECK_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+$(shell mkdir -p $(CHECK_DIR))
+
+.PHONY: checks checks-cases scan-shift scan-shift-cases xcheck xcheck-cases
+.PHONY: clock-tree clock-tree-cases vt-share vt-share-cases
+
+checks: scan-shift xcheck clock-tree vt-share
+checks-cases: scan-shift-cases xcheck-cases clock-tree-cases vt-share-cases
+
+# ==============================================================================
+# Verdicts
+# ==============================================================================
+
+# $(call verdict,CHECK,WORK_DIR): the run in WORK_DIR/log exited cleanly and
+# passed. Its verdict lines are added to WORK_DIR/result.txt.
+verdict = grep -E '^$(1): ' $(2)/log >> $(2)/result.txt; cat $(2)/result.txt; \
+          if [ $$status -ne 0 ] || ! grep -q '^$(1): PASS' $(2)/log || grep -q '^$(1): .*FAIL' $(2)/log; then \
+            grep -qE '^$(1): (PASS|FAIL)' $(2)/log || tail -n 20 $(2)/log; \
+            echo "$(1): FAIL, see $(2)/log"; exit 1; \
+          fi
+
+# $(call run_cases,CHECK,CASE_FILES,COMMAND)
+# COMMAND runs one bad case, named by $$case, in $$work. The check must fail
+# with the text that the case names after 'expect:'.
+define run_cases
+	@mkdir -p $(CHECK_DIR)/cases/$(1)
+	@caught=0; missed=0; \
+	for case in $(2); do \
+	  name=$$(basename $${case%.*}); \
+	  work=$(CHECK_DIR)/cases/$(1)/$$name; \
+	  expect=$$(sed -n 's/^.*expect: //p' $$case); \
+	  rm -rf $$work; mkdir -p $$work; \
+	  ( $(3) ) > $$work/log 2>&1; status=$$?; \
+	  if [ -z "$$expect" ]; then \
+	    echo "MISSED $$name: the case names no expected result"; missed=$$((missed + 1)); \
+	  elif [ $$status -eq 0 ]; then \
+	    echo "MISSED $$name: the check passed the bad input"; missed=$$((missed + 1)); \
+	  elif ! grep -qE "$$expect" $$work/log; then \
+	    echo "MISSED $$name: the check failed otherwise than with '$$expect'"; tail -n 5 $$work/log; \
+	    missed=$$((missed + 1)); \
+	  else \
+	    echo "CAUGHT $$name: $$(grep -m1 -E "$$expect" $$work/log)"; caught=$$((caught + 1)); \
+	  fi; \
+	done; \
+	echo "$(1) cases: $$caught caught, $$missed missed" | tee $(CHECK_DIR)/cases/$(1)/result.txt; \
+	[ $$missed -eq 0 ] && [ $$caught -gt 0 ]
+endef
+
+# ==============================================================================
+# Simulation inputs
+# ==============================================================================
+
+CELL_MODEL_DIR ?= $(CHECK_PLATFORM)/verilog/stdcell
+CELL_MODELS    := $(addprefix $(CELL_MODEL_DIR)/, \
+                    asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                    asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                    asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+SRAM_MODEL     ?= macros/fakeregfile_64x64.sv
+
+# The kit's cell models come in RVT only. Each LVT and SLVT cell is
+# simulated as its RVT twin, which has the same function.
+to_rvt = sed -E 's/\b([A-Za-z0-9]+_ASAP7_75t_)(L|SL)\b/\1R/g'
+
+# $(call file_list,FILE,ENTRIES)
+file_list = printf '%s\n' $(SIM_GATE_FLAGS) $(SIM_THREAD_FLAGS) $(2) > $(1)
+
+# ==============================================================================
+# Scan shift
+# ==============================================================================
+
+SCAN_DIR := $(CHECK_DIR)/scan_shift
+
+# $(call scan_shift,NETLIST,WORK_DIR)
+scan_shift = $(to_rvt) $(1) > $(2)/netlist.v \
+             && $(CHECK_PYTHON) scripts/scan_shift.py table $(1) $(CHECK_CHAINS) $(2)/scan_chains.svh \
+             && $(call file_list,$(2)/files.f,+incdir+$(2) $(CELL_MODELS) $(SRAM_MODEL) $(2)/netlist.v tb/scan/scan_shift_tb.sv) \
+             && $(call simulate,$(2)/files.f,scan_shift_tb,$(CHECK_SEED))
+
+scan-shift: $(CHECK_NETLIST) $(CHECK_CHAINS)
+	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	@( $(call scan_shift,$(CHECK_NETLIST),$(SCAN_DIR)) ) > $(SCAN_DIR)/log 2>&1; status=$$?; \
+	  grep -E '^ *([0-9]+ +(clk|cfg_clk)|chain +clock) ' $(SCAN_DIR)/log > $(SCAN_DIR)/result.txt; \
+	  $(call verdict,scan-shift,$(SCAN_DIR))
+
+scan-shift-cases: $(CHECK_NETLIST) $(CHECK_CHAINS)
+	$(call run_cases,scan-shift,$(wildcard tests/cases/scan-shift/*.txt), \
+	  $(CHECK_PYTHON) scripts/scan_shift.py plant $$case $(CHECK_NETLIST) $(CHECK_CHAINS) $$work/planted.v \
+	  && $(call scan_shift,$$work/planted.v,$$work))
+
+# ==============================================================================
+# Unknowns after reset
+# ==============================================================================
+
+XCHECK_DIR     := $(CHECK_DIR)/xcheck
+XCHECK_NETLIST ?= $(CHECK_NETLIST)
+
+# $(call xcheck_rtl,WORK_DIR,PATCH)
+# The RTL is simulated from a copy, with the bad cases' patches applied there.
+xcheck_rtl = mkdir -p $(1)/rtl \
+             && cp $(RTL_FILES) $(1)/rtl/ \
+             $(if $(2),&& patch -s -p1 -d $(1) < $(2)) \
+             && $(to_rvt) -i $(addprefix $(1)/rtl/,$(notdir $(RTL_FILES))) \
+             && $(call file_list,$(1)/files.f,+name=rtl $(CELL_MODELS) $(SRAM_MODEL) \
+                  $(addprefix $(1)/rtl/,$(notdir $(RTL_FILES))) tb/xcheck/xcheck_tb.sv) \
+             && $(call simulate,$(1)/files.f,xcheck_tb,$(CHECK_SEED))
+
+# $(call xcheck_netlist,WORK_DIR)
+# Shift mode unloads the state left by reset for the longest chain before
+# scan_out is judged.
+xcheck_netlist = mkdir -p $(1) \
+                 && flush=$$(awk '$$1 == "chain" && $$4 > longest {longest = $$4} END {print longest + 0}' $(CHECK_CHAINS)) \
+                 && $(to_rvt) $(XCHECK_NETLIST) > $(1)/netlist.v \
+                 && $(call file_list,$(1)/files.f,+name=netlist +flush=$$flush $(CELL_MODELS) $(SRAM_MODEL) \
+                      $(1)/netlist.v tb/xcheck/xcheck_tb.sv) \
+                 && $(call simulate,$(1)/files.f,xcheck_tb,$(CHECK_SEED))
+
+xcheck: $(RTL_FILES) $(XCHECK_NETLIST) $(CHECK_CHAINS)
+	@rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)/rtl $(XCHECK_DIR)/netlist
+	@( $(call xcheck_rtl,$(XCHECK_DIR)/rtl) ) > $(XCHECK_DIR)/rtl/log 2>&1; status=$$?; \
+	  $(call verdict,xcheck,$(XCHECK_DIR)/rtl)
+	@( $(call xcheck_netlist,$(XCHECK_DIR)/netlist) ) > $(XCHECK_DIR)/netlist/log 2>&1; status=$$?; \
+	  $(call verdict,xcheck,$(XCHECK_DIR)/netlist)
+	@cat $(XCHECK_DIR)/rtl/result.txt $(XCHECK_DIR)/netlist/result.txt > $(XCHECK_DIR)/result.txt
+
+xcheck-cases: $(RTL_FILES)
+	$(call run_cases,xcheck,$(wildcard tests/cases/xcheck/*.patch),$(call xcheck_rtl,$$work,$$case))
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+CLOCK_DIR              := $(CHECK_DIR)/clock_tree
+CLOCK_TREE_DEF         ?= $(or $(FLOW_DIR),build/flow)/4_cts.def
+CLOCK_TREE_SPEF        ?=
+CLOCK_TREE_WIRE_LAYER  ?= M5
+CLOCK_INSERTION_MAX_PS ?= 350
+CLOCK_SKEW_MAX_PS      ?= 80
+
+clock_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_, \
+               AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+               OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+               SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))
+
+clock_lefs = $(or $(strip $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)), \
+               $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,L R SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(CHECK_PLATFORM)/lef/fakeregfile_64x64.lef)
+
+clock_env = CLOCK_DEF=$(CLOCK_TREE_DEF) CLOCK_SPEF=$(CLOCK_TREE_SPEF) CLOCK_SDC=$(CHECK_SDC) \
+            CLOCK_LEFS='$(strip $(clock_lefs))' CLOCK_LIBS_SS='$(call clock_libs,SS)' \
+            CLOCK_LIBS_FF='$(call clock_libs,FF)' CLOCK_LIBS_TT='$(call clock_libs,TT)' \
+            CLOCK_SRAM_LIB=$(CHECK_SRAM_LIB) CLOCK_SRAM_MASTER=$(CHECK_SRAM) \
+            CLOCK_PLATFORM=$(CHECK_PLATFORM) CLOCK_WIRE_LAYER=$(CLOCK_TREE_WIRE_LAYER) \
+            CLOCK_INSERTION_MAX_PS=$(CLOCK_INSERTION_MAX_PS) CLOCK_SKEW_MAX_PS=$(CLOCK_SKEW_MAX_PS) \
+            CLOCK_THREADS=$(CHECK_THREADS) OPENROAD=$(CHECK_OPENROAD)
+
+# Without a SPEF, clock wires are estimated as on the layer that the layout
+# estimates its tree on.
+clock-tree: $(CHECK_SRAM_LIB)
+	@env $(clock_env) scripts/clock_tree.sh $(CLOCK_DIR)
+
+# A case file holds NAME=VALUE lines that override the inputs above.
+clock-tree-cases: $(CHECK_SRAM_LIB)
+	$(call run_cases,clock-tree,$(wildcard tests/cases/clock-tree/*.env), \
+	  env $(clock_env) $$(grep -E '^[A-Z_]+=' $$case) scripts/clock_tree.sh $$work)
+
+# ==============================================================================
+# SLVT share
+# ==============================================================================
+
+VT_SHARE_DIR         := $(CHECK_DIR)/vt_share
+VT_SHARE_DESIGN      ?= $(or $(PLACED_DEF),build/flow/3_place.def)
+VT_SHARE_MAX_PERCENT ?= 35
+
+vt_share = $(CHECK_PYTHON) scripts/vt_share.py $(1) --max-percent $(VT_SHARE_MAX_PERCENT) --macro $(CHECK_SRAM)
+
+vt-share: $(VT_SHARE_DESIGN)
+	@mkdir -p $(VT_SHARE_DIR)
+	@$(call vt_share,$(VT_SHARE_DESIGN)) --report $(VT_SHARE_DIR)/result.txt
+
+vt-share-cases:
+	$(call run_cases,vt-share,$(wildcard tests/cases/vt-share/*.v),$(call vt_share,$$case))
