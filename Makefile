@@ -198,3 +198,5 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-cases
+	$(MAKE) scan-shift xcheck vt-share
+	$(MAKE) scan-shift-cases xcheck-cases vt-share-cases
