@@ -184,6 +184,8 @@ module tb_andernach_tpl;
   int     resets_applied    = 0;
   int     restarts_seen     = 0;
   longint data_moves_idle   = 0;
+  int     stalls_judged     = 0;
+  int     stall_most        = 0;
 
   function automatic void summary();
     $display("RUN %s: %0d clk cycles, %0d cfg_clk cycles, %0d frames, %0d resets, %0d restarts",
@@ -194,6 +196,8 @@ module tb_andernach_tpl;
              test_name, words_sent, engine.packets, responses_checked);
     $display("RUN %s: cfg_out_data moved %0d times away from a cfg_clk edge while cfg_out_valid was low",
              test_name, data_moves_idle);
+    $display("RUN %s: %0d writes judged for the engine stall, at most %0d words taken before a response",
+             test_name, stalls_judged, stall_most);
   endfunction
 
   function automatic void fail(string message);
@@ -548,6 +552,11 @@ module tb_andernach_tpl;
   bit        prev_valid     = 1'b0;
   bit [31:0] prev_data      = '0;
 
+  // Words taken between the last word of a write and its response. Only a
+  // write whose response has nothing ahead of it is judged.
+  int        stall_set      = -1;
+  int        stall_words    = 0;
+
   function automatic void flush_responses();
     tpl_status_window keep [$];
     engine.expected.delete();
@@ -571,6 +580,8 @@ module tb_andernach_tpl;
       set.eligible = when;
       if (last_start_time > when) set.boundary_offset = $rtoi((last_start_time - when) / clk_period);
       pendings.push_back(set);
+      stall_set   = engine.expected.size() == 1 ? pendings.size() - 1 : -1;
+      stall_words = 0;
     end
     if (engine.last_read != null) begin
       tpl_read read;
@@ -634,6 +645,16 @@ module tb_andernach_tpl;
     end
     if (item.pending >= pending_base && item.pending < pendings.size()) pendings[item.pending].confirmed = cfg_rise;
     if (item.read != null) open_read(item.read);
+
+    // the packet engine takes no word between a write and its response, so
+    // no more than the 8 words of the command FIFO can have been taken
+    if (item.pending >= 0 && item.pending == stall_set) begin
+      stalls_judged++;
+      if (stall_words > stall_most) stall_most = stall_words;
+      if (stall_words > 8)
+        fail($sformatf("%0d words were taken between the last word of a write and its response", stall_words));
+      stall_set = -1;
+    end
   endfunction
 
   // Words moved on the last cfg_clk edge, accounted before anything that a
@@ -655,6 +676,7 @@ module tb_andernach_tpl;
       tx.pop_front();
       tx_after.pop_front();
       words_sent++;
+      stall_words++;
       if (!in_taken_lost && main_flushed) engine_take(in_word, cfg_rise);
     end
     if (taken_out) begin
@@ -717,13 +739,15 @@ module tb_andernach_tpl;
     host_on         = 1'b1;
     main_fall_edges = 0;
     main_flushed    = 1'b0;
+    stall_set       = -1;
     reset_events++;
     engine.reset();
   endfunction
 
   function automatic void side_falls();
     int longest;
-    host_on = 1'b1;
+    host_on   = 1'b1;
+    stall_set = -1;
     reset_events++;
     engine.reset();
     flush_responses();
@@ -768,9 +792,16 @@ module tb_andernach_tpl;
 
   always @(cfg_in_ready)  cfg_port_changed("cfg_in_ready", cfg_in_ready, 1'b1);
   always @(cfg_out_valid) cfg_port_changed("cfg_out_valid", cfg_out_valid, 1'b1);
+
+  // While cfg_out_valid is low the response data may also move on clk edges
   always @(cfg_out_data) begin
-    if (cfg_out_valid !== 1'b0) cfg_port_changed("cfg_out_data", 1'b1, 1'b0);
-    else if (host_on && !in_reset_start && $realtime != cfg_rise) data_moves_idle++;
+    if (cfg_out_valid !== 1'b0) begin
+      cfg_port_changed("cfg_out_data", 1'b1, 1'b0);
+    end else if (host_on && !in_reset_start && $realtime != cfg_rise) begin
+      data_moves_idle++;
+      if ($realtime != clk_rise)
+        fail($sformatf("cfg_out_data changed at %0.3f ns with cfg_out_valid low, away from any clock edge", $realtime));
+    end
   end
 
   // ============================================================================
@@ -816,6 +847,27 @@ module tb_andernach_tpl;
 
   function automatic void read_regs(int addr, int len);
     send(header(OP_READ, len, addr));
+  endfunction
+
+  function automatic void read_all();
+    read_regs(ADDR_ID, 5);
+    read_regs(ADDR_DELAY, SLICES);
+    read_regs(ADDR_TRIM, SLICES);
+    read_regs(ADDR_POSITION, SAMPLES);
+  endfunction
+
+  // A value other than the one in force, within the register's width
+  function automatic int changed(int addr);
+    int range;
+    range = 1 << tpl_tables::width(addr);
+    return (hyps[0].active.read(addr) + $urandom_range(1, range - 1)) % range;
+  endfunction
+
+  // Every register of the range but the last gets a new value, so the packet
+  // is still open when the next header or a reset cuts it
+  function automatic void cut_write(int addr, int len);
+    send(header(OP_WRITE, len, addr));
+    for (int i = 0; i < len - 1; i++) send(payload(changed(addr + i)));
   endfunction
 
   function automatic bit busy();
@@ -971,11 +1023,16 @@ module tb_andernach_tpl;
   // Test: delays
   // ============================================================================
 
+  // STATUS is read once inside the hold-off and once after it
   task automatic program_delays(int delays [$]);
     write_regs(ADDR_DELAY, delays);
     settle();
+    read_regs(ADDR_STATUS, 1);
+    settle();
     wait_valid();
     clk_cycles(24);
+    read_regs(ADDR_STATUS, 1);
+    settle();
   endtask
 
   task automatic test_delays();
@@ -1168,6 +1225,21 @@ module tb_andernach_tpl;
     end
     in_gap_pct    = 0;
     out_stall_pct = 0;
+
+    // reads queued behind a write that waits most of a long frame
+    write_reg(ADDR_FRAME_LEN, 400);
+    settle();
+    for (int round = 0; round < 3; round++) begin
+      int judged;
+      judged = stalls_judged;
+      while (cycles_to_frame() < 300) @(negedge clk);
+      write_reg(ADDR_TRIM + round, $urandom_range(1023));
+      repeat (14) read_regs(ADDR_ID, 1);
+      while (stalls_judged == judged && !failed) @(negedge cfg_clk);
+      if (tx.size() == 0) fail("the response of a write came before the host had offered 8 more words");
+      settle(1200);
+    end
+
     read_regs(ADDR_ID, 5);
     settle();
     wait_valid();
@@ -1254,6 +1326,18 @@ module tb_andernach_tpl;
     read_regs(ADDR_ID, 5);
     settle();
     clk_cycles(60);
+
+    // SYSREF_SEEN is cleared by rst_n alone and kept through cfg_rst_n alone
+    reset_pulse(1'b1, 1'b0);
+    access_after_release();
+    settle();
+    wait_started();
+    sysref_pulse(2);
+    clk_cycles(30);
+    reset_pulse(1'b0, 1'b1);
+    access_after_release();
+    settle();
+    clk_cycles(30);
   endtask
 
   // ============================================================================
@@ -1352,6 +1436,57 @@ module tb_andernach_tpl;
     read_regs(ADDR_POSITION, SAMPLES);
     settle();
 
+    // cuts over whole tables, each followed by a one-word write that applies
+    // the shadow
+    cut_write(ADDR_FACTOR, 3);
+    write_reg(ADDR_TRIM + 1, $urandom_range(1023));
+    settle();
+    cut_write(ADDR_DELAY, SLICES);
+    write_reg(ADDR_TRIM + 2, $urandom_range(1023));
+    settle();
+    cut_write(ADDR_TRIM, SLICES);
+    write_reg(ADDR_POSITION + 5, $urandom_range(47));
+    settle();
+    cut_write(ADDR_POSITION, SAMPLES);
+    write_reg(ADDR_TRIM + 3, $urandom_range(1023));
+    read_all();
+    settle(1000);
+    clk_cycles(20);
+
+    // reads and writes that end with a request of random address bits at the
+    // head of the command FIFO, each followed by a write that applies the
+    // shadow
+    in_gap_pct = 0;
+    values.delete();
+    for (int s = 0; s < SLICES; s++) values.push_back($urandom_range(1, 127));
+    write_regs(ADDR_DELAY, values);
+    values.delete();
+    for (int s = 0; s < SLICES; s++) values.push_back($urandom_range(1, 1023));
+    write_regs(ADDR_TRIM, values);
+    values.delete();
+    for (int p = 0; p < SAMPLES; p++) values.push_back($urandom_range(1, 63));
+    write_regs(ADDR_POSITION, values);
+    settle();
+    for (int round = 0; round < 8; round++) begin
+      int table_base;
+      int table_size;
+      table_base = round % 4 == 0 ? ADDR_FACTOR : round % 4 == 1 ? ADDR_DELAY : round % 4 == 2 ? ADDR_TRIM : ADDR_POSITION;
+      table_size = round % 4 == 0 ? 3 : round % 4 == 3 ? SAMPLES : SLICES;
+      if (round < 4) begin
+        read_regs(table_base, table_size);
+      end else begin
+        values.delete();
+        repeat ($urandom_range(1, table_size - 1)) values.push_back($urandom_range(1, 63));
+        write_regs(table_base, values);
+      end
+      read_regs('h0400 + $urandom_range('hFBFF), 1);
+      write_reg(ADDR_TRIM + $urandom_range(SLICES - 1), $urandom_range(1023));
+      read_all();
+      settle(1000);
+    end
+    in_gap_pct = 30;
+    clk_cycles(20);
+
     // rejected writes over the delays leave them and the lanes alone
     send(header(OP_WRITE, 16, ADDR_DELAY + 9));
     repeat (16) send(payload(5));
@@ -1430,7 +1565,7 @@ module tb_andernach_tpl;
   // Offered from the moment the reset ends, so it is taken on the first edge
   // at which cfg_in_ready rises
   task automatic access_after_release();
-    read_regs(ADDR_FACTOR, 3);
+    read_regs(ADDR_STATUS, 4);
     if (tx.size() == 1) begin
       cfg_in_valid = 1'b1;
       cfg_in_data  = tx[0];
@@ -1442,6 +1577,8 @@ module tb_andernach_tpl;
     int applied;
 
     start_up(1'b0);
+    read_all();
+    settle();
     values = '{2, 'hFFFFFE, 16};
     write_regs(ADDR_FACTOR, values);
     values.delete();
@@ -1489,6 +1626,17 @@ module tb_andernach_tpl;
     repeat (3) send(header_like());
     access_after_release();
     settle();
+    read_regs(ADDR_DELAY, SLICES);
+    settle();
+    clk_cycles(40);
+
+    // cfg_rst_n alone with all delays but the last written to the shadow
+    cut_write(ADDR_DELAY, SLICES);
+    settle_words();
+    cfg_cycles(6);
+    reset_pulse(1'b0, 1'b1);
+    access_after_release();
+    write_reg(ADDR_TRIM + 7, $urandom_range(1023));
     read_regs(ADDR_DELAY, SLICES);
     settle();
     clk_cycles(40);
@@ -1542,6 +1690,27 @@ module tb_andernach_tpl;
     end
     $display("RUN resets: %0d of 10 table sets cut by cfg_rst_n were applied whole", applied);
     if (applied == 0 || applied == 10) fail("cfg_rst_n never fell on both sides of the start of an apply");
+
+    // rst_n alone with every register bit away from its reset value. The
+    // frame length goes last, because its frames are 65,279 cycles long.
+    values.delete();
+    repeat (SLICES) values.push_back(127);
+    write_regs(ADDR_DELAY, values);
+    values.delete();
+    repeat (SLICES) values.push_back(1023);
+    write_regs(ADDR_TRIM, values);
+    values.delete();
+    for (int p = 0; p < SAMPLES; p++) values.push_back(~(2 * (p % SLICES) + p / SLICES) & 63);
+    write_regs(ADDR_POSITION, values);
+    write_regs(ADDR_FACTOR, '{3, 0, 'hFEFF});
+    read_all();
+    settle(1000);
+    reset_pulse(1'b1, 1'b0);
+    access_after_release();
+    read_all();
+    settle();
+    wait_valid();
+    clk_cycles(40);
 
     // both resets together, with a write in flight
     values = '{1, 'hFFF, 8};
@@ -1646,6 +1815,19 @@ module tb_andernach_tpl;
     clk_cycles(40);
     read_regs(ADDR_TRIM, SLICES);
     settle();
+
+    // with scan_en low the block works as in function
+    program_factor(1, 'h000FFF, 12);
+    values.delete();
+    for (int s = 0; s < SLICES; s++) values.push_back($urandom_range(127));
+    write_regs(ADDR_DELAY, values);
+    settle();
+    sysref_pulse(2);
+    read_regs(ADDR_STATUS, 1);
+    settle();
+    wait_valid();
+    clk_cycles(20);
+    program_factor(0, 'hFFFFFF, 24);
 
     send(header(OP_WRITE, 4, ADDR_TRIM));
     repeat (4) send(payload($urandom_range(1023)));
