@@ -319,8 +319,12 @@ figure signed off comes from the workload's activity after routing.
 Late change
 -----------
 
-The late revision moves the lanes to the east half of the north edge. The
-base layout keeps the lane band at 50% placement density or less and M4 to M7
+The late revision moves the lanes to the east half of the north edge, in the
+same pin order. The order that runs south to north on the east edge runs east
+to west on the north edge, as it would going on round the block, so lane 0
+sits nearest the northeast corner and lane 11 nearest the middle of the edge.
+North pins use M5 and M7. The clock tree and every flop stay where they are,
+and at most 1,500 instances are added or moved. The base layout keeps the lane band at 50% placement density or less and M4 to M7
 at 80% use or less over the crossbar and lane band, so that the rerouted lane
 wires and their repeaters fit. Each lane output buffer (``BUFx5``) drives at
 most half the resistance of a 215 um route, 6.95 kohm, which is the longest
