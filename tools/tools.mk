@@ -27,6 +27,9 @@ synthesize = rm -rf $(1)/stages && env SYNTH_TOP='$(TOP)' SYNTH_DIR='$(1)' SYNTH
 PNR         := laypnr
 PNR_VERSION  = $(shell $(PNR) --version)
 
+# Patterns of its messages that the layout scripts read
+FLOW_MESSAGES := tools/messages.tcl
+
 # $(call place_and_route,SCRIPT,LOG)
 place_and_route = $(PNR) -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1)
 
