@@ -23,6 +23,9 @@ proc flow_file {name} {
 set flow_dir [flow_input FLOW_DIR]
 set_thread_count [flow_input FLOW_THREADS]
 
+# Patterns of the tool's own messages
+source [flow_file FLOW_MESSAGES]
+
 # ==============================================================================
 # Hooks
 # ==============================================================================
@@ -77,7 +80,7 @@ proc read_constraints {} {
   tee -variable messages [list read_sdc $sdc]
   set missing {}
   foreach line [split $messages "\n"] {
-    if {[regexp {not found} $line]} {
+    if {[regexp $::message(unmatched) $line]} {
       lappend missing $line
     }
   }
@@ -94,9 +97,9 @@ proc check_constraints {stage} {
   set counts {}
   set channel [open $report]
   while {[gets $channel line] >= 0} {
-    if {[regexp {^Warning: There (?:are|is) (\d+) (.*)\.$} $line -> count what]} {
+    if {[regexp $::message(setup_count) $line -> count what]} {
       lappend counts "$count $what"
-    } elseif {[regexp {^Warning} $line]} {
+    } elseif {[regexp $::message(setup_warning) $line]} {
       lappend counts $line
     }
   }
@@ -105,6 +108,31 @@ proc check_constraints {stage} {
     puts [join $counts "\n"]
     error "check_setup is not clean after $stage, see $report"
   }
+}
+
+# The functional SDC holds scan_en and test_mode at 0, which hides every shift
+# path and leaves their own nets out of repair. The flow leaves both free, so
+# that repair sees the chains' hold paths and the slew on these nets, and the
+# sign-off modes hold them by case analysis again. Both are static in each
+# mode, so like the resets they get a bound of one clk period to every
+# register and no hold check, which keeps hold repair off their buffer trees.
+# Their paths to output ports exist in no mode, so those are false.
+proc free_test_ports {} {
+  set clock [get_clocks $::scan_clock_main]
+  foreach name $::static_test_ports {
+    set port [get_ports $name]
+    unset_case_analysis $port
+    set_input_delay 0 -clock $clock $port
+    set_max_delay -ignore_clock_latency [get_property $clock period] -from $port -to [all_registers]
+    set_false_path -from $port -to [all_outputs]
+    set_false_path -hold -from $port
+  }
+}
+
+proc repair_hold {} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $::hold_margin
+  set_dont_use $::hold_cells
 }
 
 proc set_cell_rules {} {
@@ -183,16 +211,59 @@ proc sram_columns {} {
   return [list $columns $x]
 }
 
+# The SRAM pins lie on M4, which runs east and west, and the router reaches a
+# pin only where it sits on an M4 track. The SRAM is not a whole number of
+# track pitches high, so the SRAMs of a column cannot abut. Each row stands on
+# the lowest height that puts its pins on tracks and keeps the wide-metal
+# spacing to the obstructions of the row below.
+proc sram_row_heights {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::sram_master]
+  set layer [[ord::get_db_tech] findLayer $::sram_pin_layer]
+  set tracks [lsort -integer [[$block findTrackGrid $layer] getGridY]]
+  set offset [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $offset}]
+  set pin_y ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq $layer} {
+          set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+          if {$pin_y eq ""} {
+            set pin_y $centre
+          } elseif {($centre - $pin_y) % $pitch != 0} {
+            error "the pins of $::sram_master are not all on one track pattern"
+          }
+        }
+      }
+    }
+  }
+  if {$pin_y eq ""} {
+    error "$::sram_master has no pin on $::sram_pin_layer"
+  }
+  set phase [expr {$offset - $pin_y}]
+  set y [[$block getCoreArea] yMin]
+  set heights {}
+  for {set row 0} {$row < $::sram_rows} {incr row} {
+    set y [expr {$phase + (($y - $phase + $pitch - 1) / $pitch) * $pitch}]
+    lappend heights $y
+    set y [expr {$y + [$master getHeight] + [microns_to_dbu $::sram_row_spacing]}]
+  }
+  return $heights
+}
+
 # Slice s uses the SRAM in row floor(s / columns) and column s mod columns.
 proc sram_sites {} {
-  set core [[ord::get_db_block] getCoreArea]
-  set height [[[ord::get_db] findMaster $::sram_master] getHeight]
   set columns [lindex [sram_columns] 0]
+  set heights [sram_row_heights]
   set sites [dict create]
   for {set slice 0} {$slice < $::sram_rows * $::sram_columns} {incr slice} {
     set row [expr {$slice / $::sram_columns}]
     set column [expr {$slice % $::sram_columns}]
-    dict set sites $slice [list [lindex $columns $column] [expr {[$core yMin] + $row * $height}]]
+    dict set sites $slice [list [lindex $columns $column] [lindex $heights $row]]
   }
   return $sites
 }
@@ -276,7 +347,33 @@ proc report_stage {stage} {
   tee -file $report -append -quiet {report_design_area}
   puts [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $stage \
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+  puts [format "%s: setup WNS at ss %.1f ps, hold WNS at ff %.1f ps, at ss %.1f ps" $stage \
+    [worst_slack -max -corner ss] [worst_slack -min -corner ff] [worst_slack -min -corner ss]]
   report_design_area
+}
+
+# Timing on the extracted wires of a routed stage, both corners from the one
+# set of rules that the kit has
+proc report_extracted_timing {stage} {
+  set spef [file join $::flow_dir $stage.spef]
+  extract_parasitics -ext_model_file [file join [flow_input FLOW_PLATFORM] rcx_patterns.rules]
+  write_spef $spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+  report_stage $stage
+  report_clock_tree $stage
+}
+
+proc report_clock_tree {stage} {
+  set report [file join $::flow_dir reports $stage.clock.rpt]
+  file mkdir [file dirname $report]
+  tee -file $report -quiet {report_clock_skew -setup}
+  tee -file $report -append -quiet {report_clock_skew -hold}
+  foreach corner {ss ff} {
+    tee -file $report -append -quiet [list report_clock_skew -setup -corner $corner]
+  }
+  puts "$stage: clock skew report $report"
 }
 
 # ==============================================================================

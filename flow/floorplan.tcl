@@ -179,13 +179,14 @@ proc bus_bits {name first count} {
 # Slices on the west edge, each level with its SRAM row
 set slice_width [expr {[bus_width slice_data] / ($sram_rows * $sram_columns)}]
 set sram_height_dbu [$sram_master_cell getHeight]
+set row_heights [sram_row_heights]
 for {set row 0} {$row < $sram_rows} {incr row} {
   set names {}
   for {set column 0} {$column < $sram_columns} {incr column} {
     set slice [expr {$row * $sram_columns + $column}]
     lappend names {*}[bus_bits slice_data [expr {$slice * $slice_width}] $slice_width]
   }
-  set low [expr {[$core yMin] + $row * $sram_height_dbu}]
+  set low [lindex $row_heights $row]
   place_edge_pins west $names $low [expr {$low + $sram_height_dbu}] $pin_layers_side
 }
 

@@ -1,6 +1,6 @@
 # ==============================================================================
 # flow.mk
-# Layout stages from the synthesized netlist to placement
+# Layout stages from the synthesized netlist to the GDS
 # ==============================================================================
 
 # ==============================================================================
@@ -15,6 +15,8 @@ FLOW_PLATFORM   ?= $(FLOW_HOME)/platforms/asap7
 FLOW_SRAM_LIB   ?= $(or $(SRAM_LIB),$(FLOW_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib)
 FLOW_HOOK_DIR   ?=
 FLOW_PICTURE    ?= runs/andernach_tpl_placed.png
+FLOW_ROUTED_PICTURE ?= runs/andernach_tpl_routed.png
+FINAL_GDS       := $(FLOW_DIR)/final.gds
 OPENROAD        ?= openroad
 PYTHON          ?= python3
 
@@ -32,7 +34,7 @@ FLOW_LEFS       ?= $(or $(strip $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)), \
 FLOW_LIBS_SS    ?= $(or $(SLOW_LIBS),$(call flow_libs,SS))
 FLOW_LIBS_FF    ?= $(or $(FAST_LIBS),$(call flow_libs,FF))
 
-export FLOW_DIR FLOW_THREADS FLOW_NETLIST FLOW_SDC FLOW_PLATFORM FLOW_SRAM_LIB FLOW_HOOK_DIR
+export FLOW_MESSAGES FLOW_DIR FLOW_THREADS FLOW_NETLIST FLOW_SDC FLOW_PLATFORM FLOW_SRAM_LIB FLOW_HOOK_DIR
 export FLOW_LEFS FLOW_LIBS_SS FLOW_LIBS_FF
 
 # The placed, scan-stitched design for equivalence and the early sign-off
@@ -41,7 +43,7 @@ PLACED_DEF      := $(FLOW_DIR)/3_place.def
 
 $(shell mkdir -p $(FLOW_DIR)/reports)
 
-flow_scripts     = flow/common.tcl flow/settings.tcl flow/scan.tcl
+flow_scripts     = flow/common.tcl flow/settings.tcl flow/scan.tcl $(FLOW_MESSAGES)
 flow_views       = $(FLOW_LEFS) $(FLOW_LIBS_SS) $(FLOW_LIBS_FF) $(FLOW_SRAM_LIB)
 
 # $(call flow_stage,SCRIPT,STAGE)
@@ -89,13 +91,73 @@ $(PLACED_NETLIST) $(PLACED_DEF): $(FLOW_DIR)/3_place.odb
 	@test -s $@
 
 $(FLOW_DIR)/4_route_estimate.sha: FORCE
-	$(call stamp,flow/route_estimate.tcl $(flow_scripts),$(FLOW_THREADS))
+	$(call stamp,flow/route_estimate.tcl flow/track_use.tcl $(flow_scripts),$(FLOW_THREADS))
 
 # The report is written before the limits are judged, so success leaves a stamp.
 $(FLOW_DIR)/4_route_estimate.ok: $(FLOW_DIR)/4_route_estimate.sha $(FLOW_DIR)/3_place.odb
 	@rm -f $@
 	$(call flow_stage,route_estimate,4_route_estimate)
 	@touch $@
+
+# ==============================================================================
+# Clock tree and routing
+# ==============================================================================
+
+.PHONY: cts route-global route-detail finish gds routed-picture layout
+
+layout: finish gds
+cts: $(FLOW_DIR)/4_cts.odb
+route-global: $(FLOW_DIR)/5_route_global.odb
+route-detail: $(FLOW_DIR)/6_route_detail.odb
+finish: $(FLOW_DIR)/final.def
+gds: $(FINAL_GDS)
+
+# The constraints are read again behind the tree, so they count here too.
+$(FLOW_DIR)/4_cts.sha: FORCE
+	$(call stamp,flow/clock_tree.tcl $(FLOW_SDC) $(flow_scripts),$(FLOW_THREADS))
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.sha $(FLOW_DIR)/3_place.odb
+	$(call flow_stage,clock_tree,4_cts)
+
+$(FLOW_DIR)/5_route_global.sha: FORCE
+	$(call stamp,flow/route_global.tcl flow/track_use.tcl $(FLOW_SDC) $(flow_scripts),$(FLOW_THREADS))
+
+$(FLOW_DIR)/5_route_global.odb: $(FLOW_DIR)/5_route_global.sha $(FLOW_DIR)/4_cts.odb
+	$(call flow_stage,route_global,5_route_global)
+
+$(FLOW_DIR)/6_route_detail.sha: FORCE
+	$(call stamp,flow/route_detail.tcl $(FLOW_SDC) $(flow_scripts),$(FLOW_THREADS))
+
+$(FLOW_DIR)/6_route_detail.odb: $(FLOW_DIR)/6_route_detail.sha $(FLOW_DIR)/5_route_global.odb
+	$(call flow_stage,route_detail,6_route_detail)
+
+$(FLOW_DIR)/7_finish.sha: FORCE
+	$(call stamp,flow/finish.tcl $(FLOW_SDC) $(flow_scripts),$(FLOW_THREADS))
+
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/7_finish.sha $(FLOW_DIR)/6_route_detail.odb
+	$(call flow_stage,finish,7_finish)
+
+# ==============================================================================
+# GDS
+# ==============================================================================
+
+KLAYOUT         ?= klayout
+FLOW_CELL_GDS   ?= $(foreach vt,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+FLOW_LAYER_TECH ?= $(FLOW_PLATFORM)/KLayout/asap7.lyt
+
+$(FLOW_DIR)/gds.sha: FORCE
+	$(call stamp,flow/stream.py $(FLOW_CELL_GDS) $(FLOW_LAYER_TECH),$(FLOW_LEFS))
+
+# The SRAM has no layout, so its cell stays empty in the GDS.
+$(FINAL_GDS): $(FLOW_DIR)/gds.sha $(FLOW_DIR)/final.def
+	@echo "layout: GDS"
+	@$(KLAYOUT) -zz -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$@.tmp -rd tech_file=$(FLOW_LAYER_TECH) \
+	  -rd lef_files='$(FLOW_LEFS)' -rd cell_gds='$(FLOW_CELL_GDS)' -rd empty_cells='$(sram_master_pattern)' \
+	  -r flow/stream.py > $(FLOW_DIR)/gds.log 2>&1 || { tail -n 20 $(FLOW_DIR)/gds.log; exit 1; }
+	@grep -E '^gds:' $(FLOW_DIR)/gds.log || true
+	@mv -f $@.tmp $@
+
+sram_master_pattern = fakeregfile_.*
 
 # ==============================================================================
 # Picture and checks
@@ -118,3 +180,10 @@ check-floorplan: $(PLACED_DEF)
 
 check-floorplan-cases: $(PLACED_DEF)
 	PYTHON=$(PYTHON) scripts/check_floorplan_cases.sh $(FLOW_DIR)/cases $(PLACED_DEF) $(flow_check_args)
+
+routed-picture: $(FLOW_DIR)/final.def
+	@mkdir -p $(dir $(FLOW_ROUTED_PICTURE))
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_FILE=$(FLOW_DIR)/routed_full.png PICTURE_WIDTH=1200 \
+	  $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/picture.tcl \
+	  > $(FLOW_DIR)/routed_picture.log 2>&1 || { tail -n 20 $(FLOW_DIR)/routed_picture.log; exit 1; }
+	$(PYTHON) scripts/shrink_picture.py $(FLOW_DIR)/routed_full.png $(FLOW_ROUTED_PICTURE)

@@ -38,6 +38,11 @@ set row_min_width         14.0
 set tap_band_min_height   14.0
 set tap_distance          20.0
 
+# The SRAM pins' layer, and the gap between stacked SRAMs, which is the
+# wide-metal spacing of their obstructions
+set sram_pin_layer        M4
+set sram_row_spacing      0.072
+
 # ==============================================================================
 # Pins
 # ==============================================================================
@@ -95,6 +100,38 @@ set lane_band_density     0.50
 set lane_buffer_reach     215.0
 
 # ==============================================================================
+# Clock tree
+# ==============================================================================
+
+# On placement estimates an LVT tree reached its first registers at 300 ps at
+# the slow corner, too near the 350 ps limit, so the tree is built of SLVT
+# buffers, which add under 1% to the SLVT share. The skew aim leaves half the
+# specification's 80 ps for routing and the ports, and the slew aim at the
+# slow corner holds clock pins near 45 ps at typical.
+set clock_buffers         {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer     BUFx24_ASAP7_75t_SL
+set sram_clock_buffer     BUFx16f_ASAP7_75t_SL
+set clock_max_skew        30
+set clock_max_sink_slew   55
+set clock_estimate_layer  M5
+set clock_trunk_layers    {M6 M7}
+
+# ==============================================================================
+# Timing repair
+# ==============================================================================
+
+# In ps. The hold margin covers the difference between the flow's estimates
+# and the extracted wires at sign-off.
+set setup_margin          15
+set hold_margin           12
+set static_test_ports     {scan_en test_mode}
+
+# Hold into the SRAMs needs about 50 ps on each of their 1,680 inputs. The
+# kit's delay cells, which the list above bars with every other xp cell, give
+# it with about a third of the buffers, so hold repair alone may use them.
+set hold_cells            {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ==============================================================================
 # Routing
 # ==============================================================================
 
@@ -103,3 +140,20 @@ set signal_layers         {M2 M7}
 set signal_layer_limit    {M1 M7}
 set route_check_layers    {M4 M5 M6 M7}
 set route_use_max         0.80
+
+# The global route of the layout keeps a fifth of every layer for the detailed
+# router. M6 is the only horizontal layer over the SRAM field, and a fifth
+# held back there left 20 gcell edges over the reserve along the south edge of
+# the last SRAM column, so M6 keeps a tenth. The route hands over only when
+# every gcell edge has a free track and setup is within 2% of the period.
+set route_adjustment      0.20
+set route_adjustment_m6   0.10
+set route_setup_floor     -19.0
+
+# ==============================================================================
+# Finish
+# ==============================================================================
+
+# Each threshold voltage has its own implant, so each gets its own fill.
+set fill_masters          {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set fill_prefix           FILLER_

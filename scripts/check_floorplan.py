@@ -111,6 +111,7 @@ class Layout:
         self.nets = {}
         self.net_layers = defaultdict(set)
         self.special_wires = []
+        self.tracks_y = {}
 
 
 def unescape(name):
@@ -160,6 +161,10 @@ def read_def(path):
             x0, y0, x1, y1 = (int(value) for value in
                               (tokens[index + 2], tokens[index + 3], tokens[index + 6], tokens[index + 7]))
             layout.die = (x0, y0, x1, y1)
+        elif token == "TRACKS" and tokens[index + 1] == "Y":
+            words = tokens[index:tokens.index(";", index)]
+            layer = words[words.index("LAYER") + 1]
+            layout.tracks_y.setdefault(layer, (int(words[2]), int(words[6])))
         elif token == "ROW":
             words = tokens[index:tokens.index(";", index)]
             x, y, count, step = int(words[3]), int(words[4]), int(words[7]), int(words[11])
@@ -336,9 +341,28 @@ def check_macros(checks, layout, masters, settings, core):
         x += width
         if settings["channel_after_column"][column]:
             x += round(settings["channel_width"] * layout.units)
+    # Rows stack from the south core edge, each raised onto the pin layer's
+    # track grid and kept the wide-metal spacing above the one below
+    pin_layer = settings["sram_pin_layer"]
+    if pin_layer not in layout.tracks_y:
+        raise InputError(f"the layout has no {pin_layer} tracks")
+    track_offset, track_pitch = layout.tracks_y[pin_layer]
+    pin_y = [(rect[2] + rect[4]) / 2 for pin in sram.pins.values() if pin["use"] == "SIGNAL"
+             for rect in pin["rects"] if rect[0] == pin_layer]
+    if not pin_y:
+        raise InputError(f"{settings['sram_master']} has no signal pin on {pin_layer}")
+    pin_phase = round(min(pin_y) * layout.units)
+    phase = track_offset - pin_phase
+    spacing = round(settings["sram_row_spacing"] * layout.units)
+    row_y = []
+    y = core[1]
+    for row in range(rows):
+        y = phase + -(-(y - phase) // track_pitch) * track_pitch
+        row_y.append(y)
+        y += height + spacing
     for slice_index, (name, component) in sorted(placed.items()):
         row, column = divmod(slice_index, columns)
-        wanted = (column_x[column], core[1] + row * height)
+        wanted = (column_x[column], row_y[row])
         if (component["x"], component["y"]) != wanted:
             faults.append(f"{name} at ({component['x']}, {component['y']}), row {row} column {column} "
                           f"is at {wanted}")
