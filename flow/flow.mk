@@ -160,6 +160,32 @@ $(FINAL_GDS): $(FLOW_DIR)/gds.sha $(FLOW_DIR)/final.def
 sram_master_pattern = fakeregfile_.*
 
 # ==============================================================================
+# Hand-off views
+# ==============================================================================
+
+VIEW_DIR        ?= build/views
+FLOW_LIBS_TT    ?= $(call flow_libs,TT)
+view_corners     = ss tt ff
+
+export FLOW_LIBS_TT
+
+.PHONY: views
+
+# One session for each corner's timing view, then the files that travel as
+# they are
+views: $(FINAL_GDS) $(FLOW_DIR)/final.v
+	@mkdir -p $(VIEW_DIR)
+	@for corner in $(view_corners); do \
+	  echo "layout: views at $$corner"; \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) \
+	    $(call place_and_route,flow/views.tcl,$(VIEW_DIR)/views_$$corner.log) > /dev/null 2>&1 \
+	    || { tail -n 20 $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL_GDS) $(FLOW_DIR)/final.v $(FLOW_DIR)/7_finish.spef $(VIEW_DIR)/
+	cp constraints/func.sdc constraints/shift.sdc $(VIEW_DIR)/
+	@ls $(VIEW_DIR)
+
+# ==============================================================================
 # Picture and checks
 # ==============================================================================
 
