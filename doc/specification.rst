@@ -300,6 +300,20 @@ pins in 145 um. Configuration, ``sysref`` and test pins share the south edge
 on M5 and M7, and the clock pin sits at the southwest corner. Every switching
 port has a buffer beside it.
 
+Clock tree
+----------
+
+The clock enters at the southwest corner and must reach every register and
+SRAM clock pin within 350 ps with at most 80 ps of skew. The tree is built of
+SLVT buffers, because an LVT tree reached its first registers at about 300 ps
+at SS on placement estimates, too near the limit. The SLVT share stays under
+1%. The root nets from the pin get double spacing on M6 and M7. Each SRAM has a
+leaf buffer of its own, because two SRAM clock pins of 25 fF each on a shared
+leaf stretched the tree to 398 ps. The SRAM clock pins stay on the register
+tree with no early clock, and hold into the SRAM inputs is met with the kit's
+delay cells. The tree is aimed at 30 ps of skew, half the limit, to leave room
+for routing.
+
 Power grid
 ----------
 

@@ -6,8 +6,7 @@ Andernach-TPL runs
 
 Each run that decided something has a record in this folder. The table lists
 every run of the base revision. Slacks are at SS in ps, hold at FF, and
-overflow is the global router's count of gcell edges short of tracks. A dash
-means that the stage was not reached.
+overflow is the global router's count of gcell edges over their reserve.
 
 Run table
 =========
@@ -20,8 +19,17 @@ Run         Stage reached    WNS     TNS    Hold   Overflow DRC   Area um2   Rec
 synth-16    synthesis        -       -      -      -        -     4,267      ``synth_1.rst``
 synth-1     synthesis        -7.9    -17.8  -      -        -     8,507      ``synth_1.rst``
 place-1     placement        +54.7   0      -6.9   0        -     9,520      ``place_1.rst``
+cts-1       clock tree       -167    -39200 -      -        -     -          ``route_1.rst``
+cts-2       clock tree       -       -      -      -        -     -          ``route_1.rst``
+cts-3       clock tree       -       -      -      -        -     -          ``route_1.rst``
+grt-1       global route     -       -      -      24       -     -          ``route_1.rst``
+drt-1       detailed route   -       -      -      0        -     -          ``route_1.rst``
+drt-2       detailed route   -       -      -      0        18    -          ``route_1.rst``
+drt-3       GDS              -       -      -      0        0     -          ``route_1.rst``
+final       GDS              +71.7   0      +8.7   4        0     10,870     ``route_1.rst``
 =========== ================ ======= ====== ====== ======== ===== ========== ====================
 
-Area is the standard-cell area without the SRAMs (5,618 um2 by their LEF
-outline). Synthesis slacks use ideal clocks and wire estimates by fan-out.
+A dash means that the run stopped on another fault before that figure was
+judged, as its record says. Area is the standard-cell area without the SRAMs
+(5,618 um2 by their LEF outline). Synthesis slacks use ideal clocks and wire estimates by fan-out.
 Placement slacks use ideal clocks and wires estimated from placement.
