@@ -171,7 +171,7 @@ EARLY_INPUT = $(or $(PLACED_DEF),$(SYNTH_NETLIST))
 
 .PHONY: bench early model-test
 
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/bench --only $(BENCH_CHECKS)

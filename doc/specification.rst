@@ -241,6 +241,14 @@ block, which is 489 ps, less 28 ps of uncertainty. The lane register's
 clock-to-output, its port buffer and up to 215 um of route to the north edge
 must fit in the remaining 461 ps.
 
+RTL freeze
+==========
+
+The RTL was frozen at commit ``5ca4d11``, the first full-size RTL, once the
+base layout had signed off. Since then a change of the RTL needs a reason
+from a report, a review or a failing test, and the continuous integration
+measures coverage as well as mutants.
+
 Physical design
 ===============
 
