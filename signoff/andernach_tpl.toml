@@ -3,28 +3,14 @@
 # Sign-off configuration of the Andernach-TPL block
 # ==============================================================================
 
-include = "signoff/andernach_tpl.limits.toml"
+# The revision's own part holds its layout files, modes and targets:
+# signoff/base.toml, or signoff/eco.toml for the late change (-D revision=eco).
+include = ["signoff/andernach_tpl.limits.toml", "signoff/$revision.toml"]
+name    = "andernach_tpl-$revision"
 design  = "design.json"
 
 [vars]
 revision = "base"
-
-[files]
-synth = "build/synth/andernach_tpl.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
-
-# ==============================================================================
-# Modes
-# ==============================================================================
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
 
 # ==============================================================================
 # Ports

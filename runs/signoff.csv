@@ -1,0 +1,18 @@
+name,figure,value
+andernach_tpl-base,bench_latency_cycles,10
+andernach_tpl-base,bench_samples_per_cycle,48
+andernach_tpl-base,bench_window_end_ns,2780.79
+andernach_tpl-base,bench_window_start_ns,1276.13
+andernach_tpl-base,cell_area_um2,10870.2
+andernach_tpl-base,core_area_um2,33635.4
+andernach_tpl-base,die_area_um2,34454.3
+andernach_tpl-base,excepted_endpoints,6456
+andernach_tpl-base,exceptions,32
+andernach_tpl-base,hold_slack_ns,0.008687
+andernach_tpl-base,max_delays_ns,14.9412
+andernach_tpl-base,period_ns,0.94117
+andernach_tpl-base,power_mw,86.9069
+andernach_tpl-base,setup_slack_ns,0.07167
+andernach_tpl-base,synth_cells,57183
+andernach_tpl-base,timed_endpoints,60317
+andernach_tpl-base,wire_length_um,704010
