@@ -5,7 +5,7 @@
 
 TOP       := andernach_tpl
 DESIGN    ?= design.json
-THREADS   ?= 4
+THREADS   ?= 8
 
 SIGNOFF        := signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
@@ -54,6 +54,7 @@ RTL_INCLUDES := $(call design_list,inc)
 include tools/tools.mk
 -include flow/flow.mk
 include scripts/checks.mk
+-include eco/eco.mk
 
 # ==============================================================================
 # Content stamps
@@ -200,3 +201,23 @@ ci:
 	$(MAKE) check-floorplan-cases
 	$(MAKE) scan-shift xcheck vt-share
 	$(MAKE) scan-shift-cases xcheck-cases vt-share-cases
+
+# ==============================================================================
+# Sign-off of both revisions
+# ==============================================================================
+
+# The project's own checks on a revision's final layout, with the parasitics
+# that sign-off extracted from it. $(call final_checks,LAYOUT_DIR,REVISION)
+final_checks = CHECK_NETLIST=$(1)/final.v XCHECK_NETLIST=$(1)/final.v \
+               CLOCK_TREE_DEF=$(1)/final.def VT_SHARE_DESIGN=$(1)/final.def \
+               CLOCK_TREE_SPEF=build/signoff/$(TOP)-$(2)/parasitics/SS.spef
+
+# Every level from the netlist to GDS, the base and then the late change,
+# each followed by the sign-off command and the project's own checks
+.PHONY: signoff
+signoff: layout views
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) checks $(call final_checks,build/flow,base)
+	$(MAKE) eco eco-equiv eco-check eco-check-cases
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) -D revision=eco
+	$(MAKE) checks $(call final_checks,build/eco,eco)

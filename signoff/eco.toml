@@ -1,0 +1,54 @@
+# ==============================================================================
+# eco.toml
+# Sign-off part of the late revision
+# ==============================================================================
+
+[files]
+synth = "build/synth/andernach_tpl.v"
+def   = "build/eco/final.def"
+gds   = "build/eco/final.gds"
+
+# ==============================================================================
+# Modes
+# ==============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/eco/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ==============================================================================
+# Change against the base layout
+# ==============================================================================
+
+# The lane pins move, their wires are routed again and a few buffers may be
+# added, so pin shapes, pin order and the netlist are left out.
+[frozen]
+start  = "build/flow/final.def"
+keep   = ["ports", "logic", "clock_tree", "placement", "outline"]
+reason = "the late change moves the lane pins to the north edge and leaves the clock tree, every register and every placed cell where they are"
+
+# At most 1,500 cells added or moved
+[[goal]]
+figure = "eco_cells_changed"
+value  = "cells_added + cells_moved"
+max    = 1500
+
+# ==============================================================================
+# Port budgets
+# ==============================================================================
+
+# Slice inputs, for the slice drivers farther away
+[[timing.port]]
+name      = "slice_*"
+modes     = ["func"]
+input_pct = [0, 50]
+
+# Lane outputs, for the SerDes on the north side
+[[timing.port]]
+name       = "lane_*"
+modes      = ["func"]
+output_pct = [0, 48]

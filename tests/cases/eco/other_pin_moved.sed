@@ -1,0 +1,2 @@
+# expect: cfg_in_valid moved
+/- cfg_in_valid + NET/,/FIXED/ s/FIXED ( [0-9]* /FIXED ( 138960 /
