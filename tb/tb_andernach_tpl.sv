@@ -805,7 +805,7 @@ module tb_andernach_tpl;
   end
 
   // ============================================================================
-  // Host and lane helpers
+  // Host and lane tasks
   // ============================================================================
 
   task automatic clk_cycles(int count);
