@@ -53,6 +53,22 @@ Coverage, lines and branches      100%, 100%
 Mutants caught, all and control   100%, 85%
 ================================= ============================================
 
+Outline
+=======
+
+The outline follows from synth-1 at 45% utilization and 1.6 to 1. The core
+is sized from the cell area after the scan swap (9,520 um2) and the SRAMs'
+LEF outline (5,618 um2). The die adds a margin of 1.08 um on each side.
+
+================================= ============================================
+Figure                            Value
+================================= ============================================
+Standard-cell area, synthesized   8,507 um2 (synth-1)
+SRAM area                         5,504 um2 by Liberty, 5,618 um2 by LEF
+Core                              231.98 x 144.99 um, 33,635 um2
+Die (``die_area_um2``)            234.14 x 147.15 um, 34,454 um2
+================================= ============================================
+
 Notes
 =====
 
