@@ -5,7 +5,8 @@ Andernach-TPL runs
 .. sectnum::
 
 Each run that decided something has a record in this folder. The table lists
-every run of the base revision. Slacks are at SS in ps, hold at FF, and
+every run of the base revision and of the late change. The sign-off runs are
+recorded in ``signoff_base.rst`` and ``signoff_eco.rst``. Slacks are at SS in ps, hold at FF, and
 overflow is the global router's count of gcell edges over their reserve.
 
 Run table
@@ -27,6 +28,7 @@ drt-1       detailed route   -       -      -      0        -     -          ``r
 drt-2       detailed route   -       -      -      0        18    -          ``route_1.rst``
 drt-3       GDS              -       -      -      0        0     -          ``route_1.rst``
 final       GDS              +71.7   0      +8.7   4        0     10,870     ``route_1.rst``
+eco-1       GDS, late change +71.7   0      +7.2   0        0     10,870     ``eco_1.rst``
 =========== ================ ======= ====== ====== ======== ===== ========== ====================
 
 A dash means that the run stopped on another fault before that figure was

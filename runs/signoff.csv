@@ -16,3 +16,21 @@ andernach_tpl-base,setup_slack_ns,0.07167
 andernach_tpl-base,synth_cells,57183
 andernach_tpl-base,timed_endpoints,60317
 andernach_tpl-base,wire_length_um,704010
+andernach_tpl-eco,bench_latency_cycles,10
+andernach_tpl-eco,bench_samples_per_cycle,48
+andernach_tpl-eco,bench_window_end_ns,2780.79
+andernach_tpl-eco,bench_window_start_ns,1276.13
+andernach_tpl-eco,cell_area_um2,10870.2
+andernach_tpl-eco,core_area_um2,33635.4
+andernach_tpl-eco,die_area_um2,34454.3
+andernach_tpl-eco,eco_cells_changed,0
+andernach_tpl-eco,excepted_endpoints,6456
+andernach_tpl-eco,exceptions,32
+andernach_tpl-eco,hold_slack_ns,0.007223
+andernach_tpl-eco,max_delays_ns,14.9412
+andernach_tpl-eco,period_ns,0.94117
+andernach_tpl-eco,power_mw,88.4687
+andernach_tpl-eco,setup_slack_ns,0.0717
+andernach_tpl-eco,synth_cells,57183
+andernach_tpl-eco,timed_endpoints,60317
+andernach_tpl-eco,wire_length_um,776064
