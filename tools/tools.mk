@@ -63,3 +63,15 @@ prove = env EQUIV_TOP='$(TOP)' EQUIV_THREADS='$(THREADS)' EQUIV_WALL_S='$(EQUIV_
         tools/equiv.sh $(1) $(2) $(3)
 
 EQUIV_WALL_S ?= 1800
+
+# $(call prove_mutant,WORK_DIR,PATCH,UNIT)
+# The RTL against a copy with PATCH applied, both from a reset of both pins.
+# UNIT, if given, is a wrapper that becomes the top of the proof.
+prove_mutant = env EQUIV_TOP='$(TOP)' EQUIV_THREADS='$(THREADS)' EQUIV_WALL_S='$(EQUIV_WALL_S)' \
+                   EQUIV_LIBS='$(SLOW_LIBS) $(SRAM_LIB)' EQUIV_FILES='$(RTL_FILES)' \
+               tools/mutant_equiv.sh $(1) $(2) $(3)
+
+# Sign-off mutants that change no pin behaviour after a reset
+.PHONY: mutant-proofs
+mutant-proofs: $(SRAM_LIB)
+	$(call prove_mutant,$(EQUIV_DIR)/mutant_97,tests/cases/mutants/mutant_97.patch,tests/cases/mutants/config_unit.sv)
