@@ -70,3 +70,20 @@ No. Failing case                                          Severity Fix          
 18  A delay change whose boundary falls on an even edge   medium   The hold-off starts at that frame start and      ``delays``
     shows two cycles of old samples with lanes valid.              lasts 136 cycles, which covers the switch
 === ===================================================== ======== ================================================ ==============================
+
+Mutant survivors
+================
+
+The sign-off's mutant check on the frozen RTL left three control mutants that
+no testbench run caught. The table gives what was done, and the run record
+Survivors of the mutant check gives the detail.
+
+=== ===================================================== ======== ================================================ ==============================
+No. Failing case                                          Severity Fix                                              Covered by
+=== ===================================================== ======== ================================================ ==============================
+19  Three control mutants survived: a STATUS word held    medium   The interface defines when STATUS is sampled,    ``sysref``, ``factor``, the
+    behind a full response FIFO took a later value, a              the lane data outside a skew-buffer refill and   unit proof of
+    lane switched on by FACTOR alone missed its first              the power-up reset, and the third mutant is      ``make mutant-proofs``
+    load, and one needs a power-up state that no reset             proved equal to the RTL after a reset
+    has cleared.
+=== ===================================================== ======== ================================================ ==============================

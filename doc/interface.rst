@@ -132,8 +132,16 @@ frame start that brings in a table set written by a packet that wrote any
 frame-start cycle and the 135 cycles after it, and valid from the 136th cycle
 on, unless another hold-off starts first. The hold-off covers the refill of a
 skew buffer at the largest delay, and the cycles in which the skew buffers
-switch to new delays. The data of an active lane during a hold-off are not
-specified.
+switch to new delays.
+
+A refill of the skew buffers starts at the first lane frame start after a
+reset, and at a lane frame start that brings in a table set that changes any
+``DELAY`` or ``SLICE_MASK`` value. The data of an active lane are not specified
+from the release of ``rst_n`` to the first frame start, and in a refill's
+frame-start cycle and the 135 cycles after it. In every other cycle an active
+lane carries its samples, whether ``lane_valid`` is high or not. A lane that a
+change of ``FACTOR`` alone switches on therefore carries samples from the frame
+start that brings the change in.
 
 While ``rst_n`` is low, from the first ``clk`` edge after it falls, every
 ``lane_*`` output is 0.
@@ -272,8 +280,11 @@ The reset value of ``POSITION[p]`` is ``2 (p mod 24) + p / 24``, which places
 sample 0 of every slice in positions 0 to 23 and sample 1 in positions 24 to
 47. ``STATUS.LANES_VALID`` is 1 when no hold-off is running.
 ``STATUS.SYSREF_SEEN`` is 1 after the first ``sysref`` restart since ``rst_n``
-was last released. Both bits are sampled in the ``clk`` domain when the read is
-parsed, which is within 16 ``clk`` cycles of the change that they report.
+was last released. A read samples both bits in the ``clk`` domain once the
+response word ahead of the ``STATUS`` word has entered the 8-word response
+FIFO, and the value lags the change that it reports by at most 16 ``clk``
+cycles. A ``STATUS`` word that then waits for room in that FIFO keeps its
+value, however long ``cfg_out_ready`` stays low.
 
 Resets
 ======
@@ -281,8 +292,9 @@ Resets
 Each reset pin is asserted low and asynchronously. Each must be held low for at
 least 16 ``cfg_clk`` cycles (64 ns, 68 ``clk`` cycles), with both clocks
 running. That length lets every synchronous reset behind both reset
-synchronizers take effect and both FIFOs empty. The table below gives what
-each reset clears.
+synchronizers take effect and both FIFOs empty. Both pins are held low at
+power-up, and no output is defined before ``rst_n`` is first released. The
+table below gives what each reset clears.
 
 ==================================== ====================== ======================
 Logic                                ``rst_n``              ``cfg_rst_n``

@@ -163,6 +163,7 @@ class Block:
         self.frame_started = False
         self.frame_count = 0
         self.hold_off_end = None
+        self.refill_end = None
         self.sysref_seen = False
         self.apply_edge = None
 
@@ -192,9 +193,14 @@ class Block:
     def lanes_valid(self):
         return self.hold_off_end is not None and self.edge >= self.hold_off_end
 
+    def samples_known(self):
+        return self.refill_end is not None and self.edge >= self.refill_end
+
     def status(self):
         """STATUS as of the last lane cycle. A read crosses the FIFO, so a
-        testbench should allow a few edges around a change."""
+        testbench should allow a few edges around a change. The model has no
+        response FIFO and samples at the header, as the block does while the
+        FIFO has room."""
         return int(self.lanes_valid()) | (int(self.sysref_seen) << 1)
 
     # --------------------------------------------------------------------------
@@ -239,11 +245,15 @@ class Block:
             self.sysref_seen = True
         if not self.frame_started:
             self.hold_off_end = edge + HOLD_OFF
+            self.refill_end = edge + HOLD_OFF
         self.frame_started = True
 
         if self.registers.apply_pending and edge >= self.apply_edge:
+            before = self.registers.active
             if self.registers.apply():
                 self.hold_off_end = edge + HOLD_OFF
+            if not self.registers.active.same_buffers(before):
+                self.refill_end = edge + HOLD_OFF
             self.engine.applied()
 
         self.next_frame_start = edge + self.registers.active.frame_length()
@@ -256,7 +266,7 @@ class Block:
         for lane in range(NUM_LANES):
             if lane >= active_lanes:
                 data.append([0] * SLOTS)
-            elif not valid:
+            elif not self.samples_known():
                 data.append([None] * SLOTS)
             else:
                 data.append([

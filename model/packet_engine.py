@@ -105,6 +105,11 @@ class TableSet:
     def position(self, p):
         return self.values[ADDR_POSITION + p]
 
+    def same_buffers(self, other):
+        """Same mask and delays, so the skew buffers need no refill."""
+        addresses = [ADDR_SLICE_MASK] + [ADDR_DELAY + s for s in range(NUM_SLICES)]
+        return all(self.values[address] == other.values[address] for address in addresses)
+
 
 class RegisterFile:
     """Active set, shadow set and apply request, all reset by rst_n alone."""

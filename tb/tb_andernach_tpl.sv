@@ -178,6 +178,7 @@ module tb_andernach_tpl;
   longint lane_cycles       = 0;
   longint valid_lane_cycles = 0;
   longint samples_checked   = 0;
+  longint hold_off_checked  = 0;
   longint frames_seen       = 0;
   longint words_sent        = 0;
   longint responses_checked = 0;
@@ -192,6 +193,8 @@ module tb_andernach_tpl;
              test_name, clk_edges, cfg_edges, frames_seen, resets_applied, restarts_seen);
     $display("RUN %s: %0d lane cycles judged, %0d with a valid lane, %0d samples checked",
              test_name, lane_cycles, valid_lane_cycles, samples_checked);
+    $display("RUN %s: %0d samples checked in a hold-off that kept the skew buffers",
+             test_name, hold_off_checked);
     $display("RUN %s: %0d words sent in %0d packets, %0d response words checked",
              test_name, words_sent, engine.packets, responses_checked);
     $display("RUN %s: cfg_out_data moved %0d times away from a cfg_clk edge while cfg_out_valid was low",
@@ -302,14 +305,14 @@ module tb_andernach_tpl;
       if (l >= lanes) begin
         if (lane_data[48*l +: 48] !== 48'd0)
           return $sformatf("inactive lane %0d carries %h", l, lane_data[48*l +: 48]);
-      end else if (valid) begin
+      end else if (h.samples_known()) begin
         for (int k = 0; k < 4; k++) begin
           int expected;
           expected = predict(h.active, 4*l + k, e, 10);
           if (lane_data[48*l + 12*k +: 12] !== 12'(expected))
-            return $sformatf("lane %0d slot %0d (position %0d, sample %0d) is %0d, expected %0d",
+            return $sformatf("lane %0d slot %0d (position %0d, sample %0d) is %0d, expected %0d%s",
                              l, k, 4*l + k, h.active.position[4*l + k],
-                             $signed(lane_data[48*l + 12*k +: 12]), expected);
+                             $signed(lane_data[48*l + 12*k +: 12]), expected, valid ? "" : " in a hold-off");
         end
       end
     end
@@ -374,9 +377,11 @@ module tb_andernach_tpl;
     ring_sysref[int'(e % 16)] = sysref_bits;
     foreach (windows[i]) begin
       tpl_status_window w = windows[i];
-      for (int v = 0; v < 2; v++) begin
-        if (valid_bits[v]) w.valid_seen[v] = 1'b1;
-        if (sysref_bits[v]) w.sysref_seen[v] = 1'b1;
+      if (w.sampled_by < 0 || e <= w.sampled_by) begin
+        for (int v = 0; v < 2; v++) begin
+          if (valid_bits[v]) w.valid_seen[v] = 1'b1;
+          if (sysref_bits[v]) w.sysref_seen[v] = 1'b1;
+        end
       end
       if (w.close_edge >= 0 && e >= w.close_edge) begin
         if (w.observed[30:2] != 0 || !w.valid_seen[w.observed[0]] || !w.sysref_seen[w.observed[1]])
@@ -464,7 +469,10 @@ module tb_andernach_tpl;
 
       if (h.start_now) begin
         h.frame_pos = 0;
-        if (first) h.hold_off = HOLD_OFF;
+        if (first) begin
+          h.hold_off = HOLD_OFF;
+          h.refill   = HOLD_OFF;
+        end
         if (set != null) begin
           tpl_hypothesis other;
           other = h.clone();
@@ -510,7 +518,10 @@ module tb_andernach_tpl;
       last_start_time = now;
     end
     if (lane_valid !== '0) valid_lane_cycles++;
-    for (int l = 0; l < alive[0].active.lanes(); l++) if (alive[0].lanes_valid()) samples_checked += 4;
+    for (int l = 0; l < alive[0].active.lanes(); l++) begin
+      if (alive[0].lanes_valid()) samples_checked += 4;
+      else if (alive[0].samples_known()) hold_off_checked += 4;
+    end
     for (int q = pendings.size() - 4; q < pendings.size(); q++) begin
       if (q >= pending_base && pendings[q].boundary_offset < 0 && alive[0].start_now && now > pendings[q].eligible)
         pendings[q].boundary_offset = $rtoi((now - pendings[q].eligible) / clk_period);
@@ -524,6 +535,7 @@ module tb_andernach_tpl;
     foreach (alive[i]) begin
       alive[i].frame_pos++;
       if (alive[i].hold_off > 0) alive[i].hold_off--;
+      if (alive[i].refill > 0) alive[i].refill--;
     end
     hyps = alive;
   endfunction
@@ -1122,6 +1134,13 @@ module tb_andernach_tpl;
     program_factor(0, 'hFFFFFF, 24);
     program_factor(2, 'hFFFFFF, 24);
     program_factor(0, 'hF0F0F0, 24);
+
+    // FACTOR alone, so the lanes that it switches on carry samples from the
+    // frame start that brings it in, through the hold-off
+    program_factor(1, 'hFFFFFF, 24);
+    program_factor(0, 'hFFFFFF, 24);
+    program_factor(3, 'hFFFFFF, 24);
+    program_factor(0, 'hFFFFFF, 24);
   endtask
 
   // ============================================================================
@@ -1332,8 +1351,21 @@ module tb_andernach_tpl;
     access_after_release();
     settle();
     wait_started();
+
+    // The restart comes while a read of STATUS waits behind a full response
+    // FIFO. The seven words of the first read and the header of the second
+    // fill it, so STATUS has been sampled before the restart.
+    out_stall_pct = 100;
+    read_regs(ADDR_TRIM, 6);
+    read_regs(ADDR_STATUS, 1);
+    settle_words();
+    cfg_cycles(8);
+    if (windows.size() == 0 || windows[windows.size() - 1].observed >= 0) fail("the read of STATUS has no open window");
+    else windows[windows.size() - 1].sampled_by = clk_edges;
     sysref_pulse(2);
     clk_cycles(30);
+    out_stall_pct = 0;
+    settle();
     reset_pulse(1'b0, 1'b1);
     access_after_release();
     settle();

@@ -151,6 +151,13 @@ package tpl_bench_pkg;
       return (trim[s] ^ 512) - 512;
     endfunction
 
+    // Same skew-buffer contents, so the samples stay good through a hold-off
+    function bit same_buffers(tpl_tables other);
+      if (slice_mask != other.slice_mask) return 0;
+      foreach (delay[s]) if (delay[s] != other.delay[s]) return 0;
+      return 1;
+    endfunction
+
     function bit same(tpl_tables other);
       if (factor != other.factor || slice_mask != other.slice_mask || frame_len != other.frame_len) return 0;
       foreach (delay[s]) if (delay[s] != other.delay[s] || trim[s] != other.trim[s]) return 0;
@@ -192,6 +199,7 @@ package tpl_bench_pkg;
     int        frame_len   = 256;
     int        frame_count = 0;
     int        hold_off    = 0;
+    int        refill      = 0;
     int        next_pending = 0;
     longint    applied_edge [int];
     realtime   applied_time [int];
@@ -205,6 +213,7 @@ package tpl_bench_pkg;
       other.frame_len    = frame_len;
       other.frame_count  = frame_count;
       other.hold_off     = hold_off;
+      other.refill       = refill;
       other.next_pending = next_pending;
       other.applied_edge = applied_edge;
       other.applied_time = applied_time;
@@ -212,8 +221,10 @@ package tpl_bench_pkg;
     endfunction
 
     function void apply(tpl_pending set, int index, longint edge_number, realtime now);
+      tpl_tables earlier = active.copy();
       foreach (set.addrs[i]) active.write(set.addrs[i], set.values[i]);
       if (set.hold_off) hold_off = HOLD_OFF;
+      if (!active.same_buffers(earlier)) refill = HOLD_OFF;
       applied_edge[index] = edge_number;
       applied_time[index] = now;
       next_pending = index + 1;
@@ -229,9 +240,15 @@ package tpl_bench_pkg;
       return started && hold_off == 0;
     endfunction
 
+    // Active lanes carry their samples in every cycle but a refill of the
+    // skew buffers, valid or not
+    function bit samples_known();
+      return started && refill == 0;
+    endfunction
+
     function bit same(tpl_hypothesis other);
       return started == other.started && frame_pos == other.frame_pos && frame_len == other.frame_len
-          && frame_count == other.frame_count && hold_off == other.hold_off
+          && frame_count == other.frame_count && hold_off == other.hold_off && refill == other.refill
           && next_pending == other.next_pending && active.same(other.active);
     endfunction
   endclass
@@ -240,11 +257,14 @@ package tpl_bench_pkg;
   // Expected responses
   // ============================================================================
 
+  // A window stops taking values at sampled_by, the edge by which the test
+  // knows that the read has sampled STATUS.
   class tpl_status_window;
     bit     valid_seen  [2];
     bit     sysref_seen [2];
     int     observed   = -1;
     longint close_edge = -1;
+    longint sampled_by = -1;
 
     function new();
       valid_seen  = '{0, 0};

@@ -166,6 +166,35 @@ def test_apply_latency_moves_switch_frame():
     assert block.take_responses() == [0x8201_0002]
 
 
+def test_factor_alone_keeps_samples_in_hold_off():
+    # Frames start on 8, 264 and 520. FACTOR 1 applies on 8, FACTOR 0 alone on
+    # 264, and DELAY[0] 3 on 520, which refills the skew buffers.
+    block = Block(first_frame_edge=8)
+
+    def samples(edge):
+        return [((edge * 7 + 13 * j) % 8192 - 4096, j % 2) for j in range(48)]
+
+    def step(edge):
+        return block.step(samples(edge))
+
+    step(1)
+    assert block.config(0x8001_0002) and block.config(0x0000_0001)
+    cycles = {edge: step(edge) for edge in range(2, 264)}
+    assert block.config(0x8001_0002) and block.config(0x0000_0000)
+    first = step(264)
+
+    # Lane 6 slot 0 is position 24, sample 1 of slice 0
+    assert cycles[263].data[6] == [0] * 4
+    assert (first.frame_start, first.valid_mask()) == (1, 0)
+    assert first.data[6][0] == position_value(block.registers.active, 24, 264, block.captured)
+    assert None not in first.positions()
+
+    assert block.config(0x8001_0100) and block.config(0x0000_0003)
+    cycles.update({edge: step(edge) for edge in range(265, 530)})
+    assert cycles[399].valid_mask() == 0 and cycles[400].valid_mask() == 0xFFF
+    assert cycles[520].data[0] == [None] * 4 and cycles[520].valid_mask() == 0
+
+
 # ==============================================================================
 # Lane traces
 # ==============================================================================
