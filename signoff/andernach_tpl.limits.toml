@@ -95,3 +95,15 @@ min    = 48
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 12
+
+# ==============================================================================
+# Outline
+# ==============================================================================
+
+# Die at the specification's 45% starting utilization and 1.6:1, from the
+# frozen RTL's cells after the scan swap (9,520 um2) and the 24 SRAM outlines
+# (5,618 um2), plus the core margin: 34,454 um2, with 1% for rounding to rows
+# and sites
+[[goal]]
+figure = "die_area_um2"
+max    = 34800
