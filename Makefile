@@ -79,44 +79,27 @@ FORCE:
 # SRAM view without power
 # ==============================================================================
 
-# The kit's view charges 1.345 pJ on every clock edge. Every internal power
-# table and the leakage are set to zero, and sign-off adds the specification's
+# The kit's view charges 1.345 pJ on every clock edge. The copy has every power
+# table and leakage figure at zero, and sign-off adds the specification's
 # figure for each instance.
-define zero_power
-{
-    if (!power && /internal_power[ \t]*\(/) power = depth + 1
-    if (power && /values[ \t]*\(/) {
-        head = substr($$0, 1, index($$0, "\""))
-        tail = substr($$0, index($$0, "\"") + 1)
-        gsub(/[0-9.eE+-]+/, "0", tail)
-        $$0 = head tail
-    }
-    if (/leakage_power[ \t]*:/) sub(/:.*/, ": 0;")
-    print
-    depth += gsub(/\{/, "{") - gsub(/\}/, "}")
-    if (power && depth < power) power = 0
-}
-endef
-
-# $(call check_zero_power,LIB): every power table of LIB is zero
-check_zero_power = \
-	tables=$$(grep -cE '(rise|fall)_power *\(' $(1)); \
-	zeros=$$(grep -A3 -E '(rise|fall)_power *\(' $(1) | grep -cE 'values *\("0(, *0)*"\)'); \
-	leaks=$$(grep -E 'leakage_power *:' $(1) | grep -c '[1-9]'); \
-	if [ $$tables -eq 0 ] || [ $$zeros -ne $$tables ] || [ $$leaks -ne 0 ]; then \
-	    echo "$(1): $$zeros of $$tables power tables are zero, $$leaks leakage figures are not"; exit 1; \
-	fi
+ZERO_POWER := scripts/zero_power.py
 
 $(SYNTH_DIR)/sram_lib.sha: FORCE
-	$(call stamp,$(SRAM_VIEW),$(zero_power))
+	$(call stamp,$(SRAM_VIEW) $(ZERO_POWER),)
 
 $(SRAM_LIB): $(SYNTH_DIR)/sram_lib.sha
-	$(file >$(SYNTH_DIR)/zero_power.awk,$(zero_power))
-	awk -f $(SYNTH_DIR)/zero_power.awk $(SRAM_VIEW) > $@.tmp
-	@$(call check_zero_power,$@.tmp)
+	python3 $(ZERO_POWER) $(SRAM_VIEW) $@.tmp
 	mv -f $@.tmp $@
 
-.PHONY: sram-lib
+# A copy with one power table left as the kit has it must fail the check.
+sram-lib-cases: $(SRAM_LIB)
+	@awk '/rise_power *\(/ { table = 1 } table && !done && /values *\(/ { done = sub(/"0, 0"/, "\"0, 0.5\"") } { print }' \
+	  $(SRAM_LIB) > $(SYNTH_DIR)/sram_one_table.lib
+	@if python3 $(ZERO_POWER) --check $(SYNTH_DIR)/sram_one_table.lib; then \
+	  echo "sram-lib-cases: a copy with a non-zero power table passed"; exit 1; \
+	else echo "sram-lib-cases: the copy with a non-zero power table failed, as it must"; fi
+
+.PHONY: sram-lib sram-lib-cases
 sram-lib: $(SRAM_LIB)
 
 # ==============================================================================
@@ -191,7 +174,7 @@ early: $(SRAM_LIB) $(SYNTH_NETLIST) $(EARLY_INPUT)
 # flow/flow.mk.
 .PHONY: ci
 ci:
-	$(MAKE) model-test
+	$(MAKE) model-test sram-lib-cases mutant-proofs
 	$(MAKE) bench
 	$(MAKE) synth
 	$(MAKE) place
