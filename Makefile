@@ -183,7 +183,7 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-cases
 	$(MAKE) scan-shift xcheck vt-share
-	$(MAKE) scan-shift-cases xcheck-cases vt-share-cases
+	$(MAKE) scan-shift-cases xcheck-cases vt-share-cases pin-order-cases
 
 # ==============================================================================
 # Sign-off of both revisions
@@ -196,11 +196,16 @@ final_checks = CHECK_NETLIST=$(1)/final.v XCHECK_NETLIST=$(1)/final.v \
                CLOCK_TREE_SPEF=build/signoff/$(TOP)-$(2)/parasitics/SS.spef
 
 # Every level from the netlist to GDS, the base and then the late change,
-# each followed by the sign-off command and the project's own checks
+# each followed by the sign-off command and the project's own checks, and
+# then the views of both, which hold each run's reports. SIGNOFF_FLAGS passes
+# options to both runs (--release for the release bars).
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
-signoff: layout views
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
+signoff: layout
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks $(call final_checks,build/flow,base)
 	$(MAKE) eco eco-equiv eco-check eco-check-cases
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) -D revision=eco
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) -D revision=eco $(SIGNOFF_FLAGS)
 	$(MAKE) checks $(call final_checks,build/eco,eco)
+	$(MAKE) views

@@ -5,72 +5,252 @@ Andernach-TPL integration notes
 .. sectnum::
 
 Andernach-TPL is delivered as one hard block, ``andernach_tpl``, placed twice
-on the die, once for each channel. This note gives what the top level must
-provide and what it can rely on. The pins and their behaviour are specified in
-Andernach-TPL interface, and the design in Andernach-TPL block specification.
+on the die, once for each channel. It comes in two revisions with the same
+netlist and the same cells in the same places. The late revision moves the
+twelve lanes to the east half of the north edge, reroutes their wires and
+tightens the lane and slice budgets. This note gives what the top level must
+provide and what it can rely on in each revision. The pins and their
+behaviour are specified in Andernach-TPL interface, and the design in
+Andernach-TPL block specification.
+
+Every figure of the base revision below comes from the whole sign-off run
+``andernach_tpl-base``, recorded in the run record "Sign-off of the base
+revision". Every figure of the late revision comes from the whole sign-off run
+``andernach_tpl-eco``, recorded in "Sign-off of the late change".
 
 Views
 =====
 
-The Makefile builds the views below from a clean checkout. Until the block is
-signed off they are built from the best routed database and carry its open
-items.
+Each revision has a folder of views of its own. The table gives the layout
+and the sign-off run that each folder is built from.
 
-============== =========================================== =================
-View           Contents                                    Make target
-============== =========================================== =================
-GDS            the block with fill, SRAMs as black boxes   ``gds``
-LEF            outline, pins, obstructions on M1 to M9     ``views``
-Liberty        timing views at SS, TT and FF               ``views``
-Netlist        the final netlist with scan chains          ``views``
-SPEF           parasitics at each corner                   ``views``
-SDC            the constraints by mode                     ``constraints/``
-============== =========================================== =================
+==================== ========== ============== ==========================
+Folder               Revision   Layout         Sign-off run
+==================== ========== ============== ==========================
+``build/views/base`` base       ``build/flow`` ``andernach_tpl-base``
+``build/views/eco``  late       ``build/eco``  ``andernach_tpl-eco``
+==================== ========== ============== ==========================
 
-Placement and pins
+``make views`` builds both folders from the final layout and the output of
+the whole sign-off run of each revision. It fails when either is missing,
+when the run was partial, when the DEF, GDS or constraints differ from the
+files that the run judged, or when any view or report cannot be written.
+``make signoff`` builds them last, after both sign-off runs. Every folder
+holds the files below, and a ``README.txt`` that lists them.
+
+=============================== ==============================================
+File                            Contents
+=============================== ==============================================
+``andernach_tpl.gds``           layout with fill, the SRAMs as empty cells
+``andernach_tpl.lef``           outline, pins, and the block's metal on M1 to
+                                M9 as obstructions
+``andernach_tpl_ss.lib``,       timing views at SS, TT and FF
+``_tt.lib``, ``_ff.lib``
+``andernach_tpl.v``             final netlist with the scan chains
+``andernach_tpl.spef``          parasitics of the final layout
+``constraints/``                the SDC of each mode, as signed off
+``pin_order.txt``               every port with its edge, layer, position and
+                                order along the edge
+``reports/signoff_excerpt.txt`` port budgets, clock arrival and IR drop from
+                                the run's report
+``reports/timing/MODE/CORNER/`` worst setup and hold paths of each mode at
+                                SS, TT and FF
+``reports/ir/``                 static IR drop of VDD and VSS
+=============================== ==============================================
+
+The constraints keep their folders inside the views, because the late
+revision's functional SDC reads the base file by a path relative to itself.
+The table gives the file that each mode reads.
+
+========= ============================ =====================================
+Mode      Base                         Late revision
+========= ============================ =====================================
+func      ``constraints/func.sdc``     ``constraints/eco/func.sdc``, which
+                                       reads ``constraints/func.sdc`` first
+shift     ``constraints/shift.sdc``    ``constraints/shift.sdc``
+========= ============================ =====================================
+
+Every SDC sources the sign-off command's helper ``/opt/signoff/sdc.tcl``,
+which sets the port budgets against the mean clock arrival. It must be found
+at that path where the SDC is read.
+
+Each timing view is written in a place-and-route session of its own corner,
+because with several corners loaded the fast view takes the slow
+clock-to-output. The views are written in the functional mode from the SDC
+copies in the folder. They leave out the SDC's driving cells, which the top
+level times itself, and the block's internal path exceptions, which can only
+make them pessimistic. No flat timing of the top level against the views has
+been run.
+
+The SRAMs have a typical-only timing view, which every corner reads with a 10%
+derate. Every figure that involves an SRAM is therefore an estimate. That
+covers the SRAM arcs in the timing views and reports, the power and the static
+IR drop.
+
+Pins and placement
 ==================
 
-The block is a rectangle of about 232 by 145 um, long east to west. Slice
-pins are on the west edge, in slice order from south to north, level with the
-SRAM rows. Lane pins are on the east edge in lane order from south to north.
-Configuration, ``sysref`` and test pins are on the south edge, and the clock
-pin sits at the southwest corner, next to the divider that makes ``clk``. The
-second channel's block may be mirrored about the vertical axis only if its
-slice and lane routing at the top level follows the mirrored edges.
+Pin plan
+--------
 
-The late revision moves the twelve lanes to the east half of the north edge,
-in the same order, and tightens the lane and slice budgets (section 4).
+The die is 234.144 by 147.150 um, and the core stands 1.08 um inside it on
+every side. The pins lie on the edges below. All positions are pin centres
+from the block's southwest corner.
+
+========== ================================== ================================== ==========
+Edge       Base                               Late revision                      Layers
+========== ================================== ================================== ==========
+West       672 slice pins, slice order from   as base                            M4, M6
+           south to north, y 1.164 to 113.232
+           um, level with the SRAM rows
+East       597 lane pins from south to north, none                               M4, M6
+           y 1.212 to 145.932 um
+North      none                               597 lane pins from east to west,   M5, M7
+                                              x 232.956 to 117.132 um
+South      109 pins: ``clk`` at x 2.064 um,   as base                            M5, M7
+           ``rst_n`` at 4.092 um, then scan,
+           test, ``sysref`` and configuration
+           from x 100.620 to 204.588 um
+========== ================================== ================================== ==========
+
+The lane pins come in the same order in both revisions. The frame outputs
+``lane_frame_count[0]`` to ``[7]`` and ``lane_frame_start`` come first, and
+then each lane from 0 to 11 with its 48 data bits and its ``lane_valid``.
+In the base each lane takes a twelfth of the core's height, lane 0 at the
+south. In the late revision each takes a twelfth of the span from the core's
+east edge to the middle of the die, lane 0 nearest the northeast corner.
+
+``pin_order.txt`` counts the order on each edge anticlockwise round the block,
+so that the lane pins carry the same order numbers in both revisions. The
+files of the two revisions were compared, and the 597 lane pins come in the
+same sequence while every other pin is identical.
+
+Placing the block twice
+-----------------------
+
+Both copies must be placed in R0, the orientation that was signed off. The
+table gives why the others do not serve.
+
+================== ===========================================================
+Orientation        Effect
+================== ===========================================================
+MY                 The M5 and M7 pins of the north and south edges leave the
+                   die's tracks on one of the two layers (below). In the late
+                   revision that is half of the 597 lane pins, which stand
+                   0.2 um apart.
+MX, R180           The M4 and M6 pins of the side edges leave the die's tracks
+                   on one of the two layers, and the clock pin turns away from
+                   the divider. The late revision's lanes face south.
+R90, R270          Every edge pin runs across its layer's direction.
+================== ===========================================================
+
+The pins stand on the kit's tracks, with pitches of 48 nm on M4 and M5 and 64
+nm on M6 and M7, and offsets of 12 and 16 nm. If the die's tracks start from
+its origin with the same offsets, a copy in R0 keeps every pin on them when
+its origin lies at a multiple of 0.192 um in x and y. After a mirror, the two
+pitches and offsets admit no origin that puts both layers of an edge on track,
+so a mirrored copy would leave about half the pins of the mirrored edges off
+the tracks.
+
+The abstract carries the block's own metal on M1 to M9 as obstructions, which
+leaves free tracks over the block. No top-level signal wire may cross the
+outline even so, because the block's timing and IR drop were signed off
+without any wire above it. A routing blockage over each copy on M1 to M8,
+and on M9 beside the straps, holds that with the pins left open. The copies may stand as close as the
+top-level wires to their facing edges allow. The west edge (672 pins in 112
+um) and the lane edge (597 pins) need the widest channels.
+
+The supply pins are 23 VDD and 23 VSS straps on M9, 0.8 um wide, running
+north to south from y 1.071 to 146.110 um. They stand in pairs with VSS 2.0 um
+east of VDD, at x 3.860 to 223.740 um, and ``pin_order.txt`` lists each. The
+straps end 1.04 um inside the north and south edges, so the die must feed them
+from above along their length rather than at their ends. Both revisions have
+the same straps.
 
 Clocks and timing
 =================
 
+Clock latency
+-------------
+
 Port budgets count from the mean arrival of each clock at the block's
-registers, not from the clock pin. The top level must deliver ``clk`` and
-``cfg_clk`` so that their arrival at the block's registers matches the
-latency that the block's timing view gives, at most 350 ps of insertion with
-at most 80 ps of skew. The external shares of the period are given in the
-table.
+registers, not from the clock pin. The top level must balance ``clk`` and
+``cfg_clk`` to the mean insertion delays below, the latency of the block's
+clock pin to its registers. The specification bounds the insertion to at most
+350 ps with at most 80 ps of skew.
 
-================================ ============= ============================
-Ports                            Base          Late revision
-================================ ============= ============================
-``slice_data``                   42% of clk    50% of clk
-``lane_*``                       40% of clk    48% of clk
-``sysref``                       45% of clk    45% of clk
-Configuration stream             45% of cfg    45% of cfg
-================================ ============= ============================
+=========== ======= ============================ ============================
+Clock       Corner  Base, ``andernach_tpl-base`` Late, ``andernach_tpl-eco``
+=========== ======= ============================ ============================
+``clk``     SS      212.7 ps                     213.4 ps
+``clk``     TT      167.8 ps                     168.3 ps
+``clk``     FF      144.8 ps                     145.2 ps
+``cfg_clk`` SS      63.8 ps                      63.8 ps
+``cfg_clk`` TT      49.5 ps                      49.5 ps
+``cfg_clk`` FF      42.4 ps                      42.4 ps
+=========== ======= ============================ ============================
 
-``cfg_clk`` is asynchronous to ``clk``. Both clocks must run while a reset is
-asserted.
+The registers on port paths lie within 11.1 ps of the mean in the base and
+13.6 ps in the late revision, at every corner, against a limit of 5% of the
+period (47.1 ps). The mean therefore stands for each of them. The clock skew
+over all registers is 23.7 ps in both runs.
 
-Power
-=====
+Port budgets
+------------
 
-The block's supplies are its M9 straps, VDD and VSS, which run north to
-south. The die's grid must feed them along their length, since each strap is
-0.8 um wide. The block holds its own static drop to 2.5% of 0.7 V per rail.
-The die's drop to the block adds to it, so the top level's own budget must
-leave room for the block's share. Each SRAM draws 1.5 mW at full rate.
+The table gives the external share of the period at each group of ports in
+the functional mode, and the worst setup slack inside the block at SS from
+the same runs. Every port has an external minimum delay of 0, counted from
+the same mean arrival, for hold.
+
+=========================================== ========= ================ ================ ============ ============
+Ports                                       Clock     Base             Late revision    Slack, base  Slack, late
+=========================================== ========= ================ ================ ============ ============
+``slice_data``                              ``clk``   42% (395.3 ps)   50% (470.6 ps)   +250.8 ps    +175.6 ps
+``sysref``                                  ``clk``   45% (423.5 ps)   45% (423.5 ps)   +262.2 ps    +262.3 ps
+``lane_*``                                  ``clk``   40% (376.5 ps)   48% (451.8 ps)   +319.2 ps    +187.6 ps
+``scan_in``, ``scan_out`` 0 to 15           ``clk``   40% (376.5 ps)   40% (376.5 ps)   +274.2 ps    +274.3 ps
+``cfg_in_data``, ``cfg_in_valid``,          ``cfg``   45% (1.8 ns)     45% (1.8 ns)     +1.63 ns     +1.63 ns
+``cfg_out_ready``
+``cfg_out_data``, ``cfg_out_valid``,        ``cfg``   45% (1.8 ns)     45% (1.8 ns)     +1.62 ns     +1.62 ns
+``cfg_in_ready``
+``scan_in``, ``scan_out`` 16                ``cfg``   40% (1.6 ns)     40% (1.6 ns)     +2.18 ns     +2.18 ns
+=========================================== ========= ================ ================ ============ ============
+
+In scan shift both clocks run at 10 ns, and every port has 40% of the period
+outside the block in both revisions. ``rst_n`` and ``cfg_rst_n`` are
+asynchronous and have no budget. Their delay to the reset synchronizers is
+bounded to one ``clk`` period. ``cfg_clk`` is asynchronous to ``clk``, and
+both clocks must run while a reset is asserted. ``reports/signoff_excerpt.txt``
+in each views folder gives every port group with its hold slack as well. The
+run's tables hold each endpoint's worst path only, and no endpoint's worst
+path starts at ``cfg_in_data``, so its own slack is not given.
+
+Power and IR drop
+=================
+
+The block draws 86.9 mW in the base and 88.5 mW in the late revision at TT in
+the testbench's sustained workload, of which 36.2 mW is the 24 SRAMs at the
+specification's 1.5 mW each. At 0.7 V each copy therefore draws 124 mA in
+the base and 126 mA in the late revision.
+
+The sign-off limit of static IR drop is 2.5% of 0.7 V (17.5 mV) on each rail.
+The block's figures were taken with ideal supplies along the whole length of
+its M9 straps, so the die's own drop down to the straps comes on top. The
+table gives the block's drop and the part of the limit that is left for the
+die, if the die holds the cells to the same limit.
+
+======= =================== =================== ================ ================
+Rail    Base                Late revision       Left, base       Left, late
+======= =================== =================== ================ ================
+VDD     1.35% (9.5 mV)      1.49% (10.4 mV)     1.15% (8.0 mV)   1.01% (7.1 mV)
+VSS     1.16% (8.1 mV)      1.16% (8.1 mV)      1.34% (9.4 mV)   1.34% (9.4 mV)
+======= =================== =================== ================ ================
+
+The worst VDD point of the late revision is a lane output buffer by the east
+edge, at x 232.74 and y 99.09 um. The power and the IR drop rest on the
+SRAMs' typical-only view and the specification's SRAM power, so both are
+estimates.
 
 Resets and configuration
 ========================

@@ -112,3 +112,21 @@ eco-picture: $(ECO_DIR)/final.def
 
 eco-signoff: eco
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D revision=eco -j $(ECO_THREADS) --out $(ECO_SIGNOFF_DIR)
+
+# ==============================================================================
+# Hand-off views
+# ==============================================================================
+
+.PHONY: views-eco
+
+eco_view_sdc     = $(ECO_SDC) $(FUNC_SDC) $(SHIFT_SDC)
+eco_view_layout  = $(addprefix $(ECO_DIR)/,eco_final.odb eco_final.spef final.def final.gds final.v)
+
+views: views-eco
+views-eco: $(VIEW_DIR)/eco/README.txt
+
+$(ECO_DIR)/views.sha: FORCE
+	$(call view_inputs,$(ECO_SIGNOFF_DIR),$(eco_view_layout) $(eco_view_sdc) signoff/eco.toml)
+
+$(VIEW_DIR)/eco/README.txt: $(ECO_DIR)/views.sha
+	$(call hand_off,eco,$(ECO_DIR),$(ECO_DIR)/eco_final.odb,$(ECO_DIR)/eco_final.spef,$(ECO_SIGNOFF_DIR),$(eco_view_sdc))

@@ -163,27 +163,70 @@ sram_master_pattern = fakeregfile_.*
 # Hand-off views
 # ==============================================================================
 
-VIEW_DIR        ?= build/views
-FLOW_LIBS_TT    ?= $(call flow_libs,TT)
-view_corners     = ss tt ff
+VIEW_DIR         ?= build/views
+FLOW_SIGNOFF_DIR ?= build/signoff/$(TOP)-base
+FLOW_LIBS_TT     ?= $(call flow_libs,TT)
+SHIFT_SDC        ?= constraints/shift.sdc
+view_corners      = ss tt ff
+view_scripts      = flow/views.tcl $(flow_scripts) scripts/pin_order.py scripts/hand_off.py
+view_kit          = $(flow_views) $(FLOW_LIBS_TT)
 
 export FLOW_LIBS_TT
 
-.PHONY: views
+.PHONY: views views-base
 
-# One session for each corner's timing view, then the files that travel as
-# they are
-views: $(FINAL_GDS) $(FLOW_DIR)/final.v
-	@mkdir -p $(VIEW_DIR)
+# A revision's views are taken from its final layout and its whole sign-off
+# run, which must both be there. Neither is rebuilt here, because the views
+# come last in the sign-off of both revisions.
+views: views-base
+views-base: $(VIEW_DIR)/base/README.txt
+
+# $(call view_inputs,SIGNOFF_DIR,FILES)
+define view_inputs
+	@test -s $(1)/report.json || { echo "views: no sign-off run in $(1)"; exit 1; }
+	$(call stamp,$(1)/report.json $(2) $(view_scripts) $(view_kit),$(VIEW_DIR) $(view_corners))
+endef
+
+# $(call hand_off,REVISION,LAYOUT_DIR,DATABASE,SPEF,SIGNOFF_DIR,SDC_FILES)
+# The first SDC is the functional mode's, which the timing views are written
+# with. The SDC files keep their folders in the views, because one may source
+# another by a relative path, and the views are written from those copies to
+# prove that they read. The folder is built under another name and moved into
+# place when complete, so that a failed build leaves nothing that looks done.
+define hand_off
+	$(if $(value place_and_route),,$(error no place_and_route command, which tools/tools.mk defines))
+	@rm -rf $(VIEW_DIR)/$(1).new && mkdir -p $(VIEW_DIR)/$(1).new $(VIEW_DIR)/logs
+	@cp --parents $(6) $(VIEW_DIR)/$(1).new/
+	@$(PYTHON) scripts/hand_off.py --check-inputs --signoff $(5) --config signoff/$(1).toml \
+	  --views $(VIEW_DIR)/$(1).new --revision $(1) --top $(TOP) --corners $(view_corners) \
+	  --layout $(2)/final.def $(2)/final.gds
 	@for corner in $(view_corners); do \
-	  echo "layout: views at $$corner"; \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) \
-	    $(call place_and_route,flow/views.tcl,$(VIEW_DIR)/views_$$corner.log) > /dev/null 2>&1 \
-	    || { tail -n 20 $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
+	  echo "views: $(1) at $$corner"; \
+	  env VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR)/$(1).new VIEW_DATABASE=$(3) VIEW_SPEF=$(4) \
+	    FLOW_SDC=$(VIEW_DIR)/$(1).new/$(firstword $(6)) \
+	    $(call place_and_route,flow/views.tcl,$(VIEW_DIR)/logs/$(1)_$$corner.log) \
+	    > /dev/null 2> $(VIEW_DIR)/logs/$(1)_$$corner.stderr \
+	    || { tail -n 20 $(VIEW_DIR)/logs/$(1)_$$corner.log; cat $(VIEW_DIR)/logs/$(1)_$$corner.stderr; exit 1; }; \
 	done
-	cp $(FINAL_GDS) $(FLOW_DIR)/final.v $(FLOW_DIR)/7_finish.spef $(VIEW_DIR)/
-	cp constraints/func.sdc constraints/shift.sdc $(VIEW_DIR)/
-	@ls $(VIEW_DIR)
+	@cp $(2)/final.gds $(VIEW_DIR)/$(1).new/$(TOP).gds
+	@cp $(2)/final.v $(VIEW_DIR)/$(1).new/$(TOP).v
+	@cp $(4) $(VIEW_DIR)/$(1).new/$(TOP).spef
+	@$(PYTHON) scripts/pin_order.py $(2)/final.def $(VIEW_DIR)/$(1).new/pin_order.txt
+	@$(PYTHON) scripts/hand_off.py --signoff $(5) --config signoff/$(1).toml \
+	  --views $(VIEW_DIR)/$(1).new --revision $(1) --top $(TOP) --corners $(view_corners) \
+	  --layout $(2)/final.def $(2)/final.gds
+	@rm -rf $(VIEW_DIR)/$(1) && mv $(VIEW_DIR)/$(1).new $(VIEW_DIR)/$(1)
+	@ls $(VIEW_DIR)/$(1)
+endef
+
+base_view_sdc     = $(FLOW_SDC) $(SHIFT_SDC)
+base_view_layout  = $(addprefix $(FLOW_DIR)/,7_finish.odb 7_finish.spef final.def final.gds final.v)
+
+$(FLOW_DIR)/views.sha: FORCE
+	$(call view_inputs,$(FLOW_SIGNOFF_DIR),$(base_view_layout) $(base_view_sdc) signoff/base.toml)
+
+$(VIEW_DIR)/base/README.txt: $(FLOW_DIR)/views.sha
+	$(call hand_off,base,$(FLOW_DIR),$(FLOW_DIR)/7_finish.odb,$(FLOW_DIR)/7_finish.spef,$(FLOW_SIGNOFF_DIR),$(base_view_sdc))
 
 # ==============================================================================
 # Picture and checks

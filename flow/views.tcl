@@ -16,7 +16,13 @@ foreach path $libraries {
   read_liberty $path
 }
 read_liberty [flow_file FLOW_SRAM_LIB]
-read_db [file join $flow_dir 7_finish.odb]
+read_db [flow_file VIEW_DATABASE]
+
+# The parasitics go in ahead of the constraints, so that the port budgets
+# count from the extracted clock arrival, and again after them, because a
+# load set by the SDC is timed wrongly until they are read once more.
+set parasitics [flow_file VIEW_SPEF]
+read_spef $parasitics
 
 # The view leaves the port drivers to the top level. The SDC's driving cells
 # would go into every arc, so they are skipped while it is read.
@@ -27,7 +33,7 @@ read_constraints
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
-read_spef [file join $flow_dir 7_finish.spef]
+read_spef $parasitics
 
 write_timing_model -library_name andernach_tpl_$corner [file join $view_dir andernach_tpl_$corner.lib]
 puts "views: timing view at $corner"

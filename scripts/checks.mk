@@ -20,10 +20,10 @@ RTL_FILES      ?= $(shell $(CHECK_PYTHON) -c 'import json; print(" ".join(json.l
 $(shell mkdir -p $(CHECK_DIR))
 
 .PHONY: checks checks-cases scan-shift scan-shift-cases xcheck xcheck-cases
-.PHONY: clock-tree clock-tree-cases vt-share vt-share-cases
+.PHONY: clock-tree clock-tree-cases vt-share vt-share-cases pin-order-cases
 
 checks: scan-shift xcheck clock-tree vt-share
-checks-cases: scan-shift-cases xcheck-cases clock-tree-cases vt-share-cases
+checks-cases: scan-shift-cases xcheck-cases clock-tree-cases vt-share-cases pin-order-cases
 
 # ==============================================================================
 # Verdicts
@@ -198,3 +198,12 @@ vt-share: $(VT_SHARE_DESIGN)
 
 vt-share-cases:
 	$(call run_cases,vt-share,$(wildcard tests/cases/vt-share/*.v),$(call vt_share,$$case))
+
+# ==============================================================================
+# Pin order
+# ==============================================================================
+
+# The table itself is written for each revision's views.
+pin-order-cases:
+	$(call run_cases,pin-order,$(wildcard tests/cases/pin-order/*.def), \
+	  $(CHECK_PYTHON) scripts/pin_order.py $$case $$work/pin_order.txt)
