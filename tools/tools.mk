@@ -30,6 +30,9 @@ PNR_VERSION  = $(shell $(PNR) --version)
 # Patterns of its messages that the layout scripts read
 FLOW_MESSAGES := tools/messages.tcl
 
+# Steps of its own that the layout scripts call by name (run_hook)
+FLOW_HOOK_DIR := tools/hooks
+
 # $(call place_and_route,SCRIPT,LOG)
 place_and_route = $(PNR) -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1)
 
