@@ -44,6 +44,7 @@ PLACED_DEF      := $(FLOW_DIR)/3_place.def
 $(shell mkdir -p $(FLOW_DIR)/reports)
 
 flow_scripts     = flow/common.tcl flow/settings.tcl flow/scan.tcl $(FLOW_MESSAGES)
+flow_hooks       = $(wildcard $(addsuffix /$(1)_*.tcl,$(FLOW_HOOK_DIR)))
 flow_views       = $(FLOW_LEFS) $(FLOW_LIBS_SS) $(FLOW_LIBS_FF) $(FLOW_SRAM_LIB)
 
 # $(call flow_stage,SCRIPT,STAGE)
@@ -126,7 +127,7 @@ $(FLOW_DIR)/5_route_global.odb: $(FLOW_DIR)/5_route_global.sha $(FLOW_DIR)/4_cts
 	$(call flow_stage,route_global,5_route_global)
 
 $(FLOW_DIR)/6_route_detail.sha: FORCE
-	$(call stamp,flow/route_detail.tcl $(FLOW_SDC) $(flow_scripts),$(FLOW_THREADS))
+	$(call stamp,flow/route_detail.tcl $(FLOW_SDC) $(flow_scripts) $(call flow_hooks,route_detail),$(FLOW_THREADS))
 
 $(FLOW_DIR)/6_route_detail.odb: $(FLOW_DIR)/6_route_detail.sha $(FLOW_DIR)/5_route_global.odb
 	$(call flow_stage,route_detail,6_route_detail)

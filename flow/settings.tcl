@@ -120,8 +120,9 @@ set clock_trunk_layers    {M6 M7}
 # Timing repair
 # ==============================================================================
 
-# In ps. The hold margin covers the difference between the flow's estimates
-# and the extracted wires at sign-off.
+# In ps. Hold is repaired to its margin on the global route and again on the
+# extracted wires after detailed routing, because the estimate read the clock
+# tree's launch branches late and left scan hops 8 ps short once routed.
 set setup_margin          15
 set hold_margin           12
 set static_test_ports     {scan_en test_mode}
