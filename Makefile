@@ -183,7 +183,7 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-cases
 	$(MAKE) scan-shift xcheck vt-share
-	$(MAKE) scan-shift-cases xcheck-cases vt-share-cases pin-order-cases
+	$(MAKE) scan-shift-cases xcheck-cases vt-share-cases pin-order-cases port-budgets-cases
 
 # ==============================================================================
 # Sign-off of both revisions
@@ -201,11 +201,17 @@ final_checks = CHECK_NETLIST=$(1)/final.v XCHECK_NETLIST=$(1)/final.v \
 # options to both runs (--release for the release bars).
 SIGNOFF_FLAGS ?=
 
+# A failed run stops nothing that follows it, so that every report and view
+# is there to read, and the target fails at the end.
+SIGNOFF_FAILED := build/signoff/failed.txt
+
 .PHONY: signoff
 signoff: layout
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || echo base >> $(SIGNOFF_FAILED)
 	$(MAKE) checks $(call final_checks,build/flow,base)
 	$(MAKE) eco eco-equiv eco-check eco-check-cases
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) -D revision=eco $(SIGNOFF_FLAGS)
-	$(MAKE) checks $(call final_checks,build/eco,eco)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) -D revision=eco $(SIGNOFF_FLAGS) || echo eco >> $(SIGNOFF_FAILED)
+	$(MAKE) checks port-budgets $(call final_checks,build/eco,eco)
 	$(MAKE) views
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "sign-off failed: $$(cat $(SIGNOFF_FAILED))"; exit 1; fi
