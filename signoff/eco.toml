@@ -52,3 +52,16 @@ input_pct = [0, 50]
 name       = "lane_*"
 modes      = ["func"]
 output_pct = [0, 48]
+
+# ==============================================================================
+# Faults
+# ==============================================================================
+
+# Both budgets above should bind, so that the base figures back in the late
+# SDC fail the sdc check. Sign-off binds the locked base entries on the same
+# ports instead, in whatever order the parts are included, so this fault is
+# not caught. It stays, listed in signoff/pending, and make port-budgets holds
+# the late budgets.
+[[fault]]
+patch = "tests/cases/faults/eco_base_budgets.patch"
+fails = "sdc"
