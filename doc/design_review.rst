@@ -87,3 +87,19 @@ No. Failing case                                          Severity Fix          
     load, and one needs a power-up state that no reset             proved equal to the RTL after a reset
     has cleared.
 === ===================================================== ======== ================================================ ==============================
+
+Sign-off configuration
+======================
+
+A fault planted in the late revision's constraints showed that one of its
+sign-off entries never binds. The table gives what was done, and the run
+record Port budgets of the late revision in sign-off gives the detail.
+
+=== ===================================================== ======== ================================================ ==============================
+No. Failing case                                          Severity Fix                                              Covered by
+=== ===================================================== ======== ================================================ ==============================
+20  The late revision's SDC with the base budgets of 42%  high     The late budgets are held by the project's own   ``make port-budgets``, the
+    and 40% passes sign-off, because the locked entries            check on the constraints that sign-off read      listed sign-off fault
+    bind on those ports in every order of the parts.               back, and the fault stays listed as a fault of
+                                                                   the command
+=== ===================================================== ======== ================================================ ==============================

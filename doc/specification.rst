@@ -320,7 +320,10 @@ leaf buffer of its own, because two SRAM clock pins of 25 fF each on a shared
 leaf stretched the tree to 398 ps. The SRAM clock pins stay on the register
 tree with no early clock, and hold into the SRAM inputs is met with the kit's
 delay cells. The tree is aimed at 30 ps of skew, half the limit, to leave room
-for routing.
+for routing. Hold is repaired to a 12 ps margin at global route and again on
+the extracted wires after detailed routing, because the global-route estimate
+reads the tree's launch branches late and left scan hops 3 to 8 ps short once
+routed.
 
 Power grid
 ----------
