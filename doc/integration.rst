@@ -13,10 +13,10 @@ provide and what it can rely on in each revision. The pins and their
 behaviour are specified in Andernach-TPL interface, and the design in
 Andernach-TPL block specification.
 
-Every figure of the base revision below comes from the whole sign-off run
-``andernach_tpl-base``, recorded in the run record "Sign-off of the base
-revision". Every figure of the late revision comes from the whole sign-off run
-``andernach_tpl-eco``, recorded in "Sign-off of the late change".
+Every figure below comes from the release run of version 1.0, recorded in the
+run record "Release 1.0". It ran the whole sign-off of each revision:
+``andernach_tpl-base`` for the base and ``andernach_tpl-eco`` for the late
+revision. The same runs fill the views folders.
 
 Views
 =====
@@ -206,7 +206,7 @@ the same mean arrival, for hold.
 =========================================== ========= ================ ================ ============ ============
 Ports                                       Clock     Base             Late revision    Slack, base  Slack, late
 =========================================== ========= ================ ================ ============ ============
-``slice_data``                              ``clk``   42% (395.3 ps)   50% (470.6 ps)   +250.8 ps    +175.6 ps
+``slice_data``                              ``clk``   42% (395.3 ps)   50% (470.6 ps)   +250.7 ps    +175.6 ps
 ``sysref``                                  ``clk``   45% (423.5 ps)   45% (423.5 ps)   +262.2 ps    +262.3 ps
 ``lane_*``                                  ``clk``   40% (376.5 ps)   48% (451.8 ps)   +319.2 ps    +187.6 ps
 ``scan_in``, ``scan_out`` 0 to 15           ``clk``   40% (376.5 ps)   40% (376.5 ps)   +274.2 ps    +274.3 ps

@@ -6,8 +6,9 @@ Andernach-TPL runs
 
 Each run that decided something has a record in this folder. The table lists
 every run of the base revision and of the late change. The sign-off runs are
-recorded in ``signoff_base.rst`` and ``signoff_eco.rst``. Slacks are at SS in ps, hold at FF, and
-overflow is the global router's count of gcell edges over their reserve.
+recorded in ``signoff_base.rst`` and ``signoff_eco.rst``, and the release run
+of both in ``release_1.rst``. Slacks are at SS in ps, hold at FF, and overflow
+is the global router's count of gcell edges over their reserve.
 
 Run table
 =========
@@ -29,6 +30,10 @@ drt-2       detailed route   -       -      -      0        18    -          ``r
 drt-3       GDS              -       -      -      0        0     -          ``route_1.rst``
 final       GDS              +71.7   0      +8.7   4        0     10,870     ``route_1.rst``
 eco-1       GDS, late change +71.7   0      +7.2   0        0     10,870     ``eco_1.rst``
+mutants-1   testbench        -       -      -      -        -     -          ``mutants_1.rst``
+hold-1      GDS (trial)      +71.7   0      +11.1  -        -     -          ``hold_1.rst``
+faults-1    sign-off ``sdc`` -       -      -      -        -     -          ``faults_1.rst``
+release-1   GDS, both        +71.7   0      +11.1  -        0     10,871     ``release_1.rst``
 =========== ================ ======= ====== ====== ======== ===== ========== ====================
 
 A dash means that the run stopped on another fault before that figure was

@@ -141,12 +141,15 @@ The flow's final hold is now 1.0 ps above sign-off's. Eight endpoints are
 between +11.1 and +12.0 ps in sign-off, so the 12 ps aim is still missed by
 0.9 ps, which is the extraction difference above.
 
+The release run (``release_1.rst``) rebuilt the same layout from a clean
+clone and gave +11.1 ps of hold at FF in sign-off, with every check of the
+base revision passing at the release bars.
+
 Not checked
 ===========
 
-The trial ran only sign-off's slack check. DRC, LVS, the clock, electrical
-and IR checks, equivalence and the late change were not run on the trial
-layout. The flow's session reads input-port hold up to 3.6 ps better and
+The trial itself ran only sign-off's slack check. The other checks ran on the
+same layout in the release run. The flow's session reads input-port hold up to 3.6 ps better and
 output-port hold up to 18.6 ps worse than sign-off even on sign-off's SPEF,
 and some register paths with over 60 ps of slack up to 12 ps worse. Its log
 warns that it passes by some XOR and XNOR arcs of the fast library. Neither

@@ -7,7 +7,10 @@ A whole run of the sign-off command on the late change
 23 minutes) gave SIGNOFF PASS, with 29 checks passed and 5 not applicable.
 The run holds the change to the same locked limits as the base, to the
 tighter lane and slice budgets of ``signoff/eco.toml``, and to its frozen
-table against the base's final DEF. The figures were written to
+table against the base's final DEF. A later fault run showed that sign-off
+binds the locked base budgets on the lane and slice ports instead of those
+two entries (``faults_1.rst``). The timing checks read the late SDC as
+written, so the slack figures below are at 50% and 48%. The figures were written to
 ``runs/signoff.csv`` by that run.
 
 Verdict
