@@ -85,3 +85,19 @@ reset on a unit of the configuration block only (``runs/mutants_1.rst``).
 SRAM timing, power and IR figures rest on a typical-only view and are
 estimates. DRC ran on sign-off's sample of windows. No flat timing of a top
 level against the views was run.
+
+Closure of the signed-off layouts
+=================================
+
+The table gives where each point raised on the signed-off layouts of the
+earlier runs is recorded, with its figures before and after.
+
+====================================== ============================ ==========================================
+Point                                  Record                       Before, after
+====================================== ============================ ==========================================
+Die area as a locked goal              this record                  no goal, 34,454 of 34,800 um2 on both
+Late port budgets in sign-off          ``faults_1.rst``             unchecked, fault missed (open, tool)
+Control mutant survivors               ``mutants_1.rst``            3 survivors, 2 caught and 1 proved on a unit
+Hold of the flow against sign-off      ``hold_1.rst``               3 to 5 ps apart, 1.0 ps apart
+Zero-power SRAM view in a script       ``scripts/zero_power.py``    same copy byte for byte, check seen to fail
+====================================== ============================ ==========================================
