@@ -183,7 +183,7 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-cases
 	$(MAKE) scan-shift xcheck vt-share
-	$(MAKE) scan-shift-cases xcheck-cases vt-share-cases pin-order-cases port-budgets-cases
+	$(MAKE) scan-shift-cases xcheck-cases vt-share-cases pin-order-cases
 
 # ==============================================================================
 # Sign-off of both revisions
@@ -212,6 +212,6 @@ signoff: layout
 	$(MAKE) checks $(call final_checks,build/flow,base)
 	$(MAKE) eco eco-equiv eco-check eco-check-cases
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) -D revision=eco $(SIGNOFF_FLAGS) || echo eco >> $(SIGNOFF_FAILED)
-	$(MAKE) checks port-budgets $(call final_checks,build/eco,eco)
+	$(MAKE) checks $(call final_checks,build/eco,eco)
 	$(MAKE) views
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "sign-off failed: $$(cat $(SIGNOFF_FAILED))"; exit 1; fi

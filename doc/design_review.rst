@@ -91,15 +91,19 @@ No. Failing case                                          Severity Fix          
 Sign-off configuration
 ======================
 
-A fault planted in the late revision's constraints showed that one of its
-sign-off entries never binds. The table gives what was done, and the run
-record Port budgets of the late revision in sign-off gives the detail.
+A fault planted in the late revision's constraints showed that its own port
+budgets never bound. Row 20 gives the first fix, which misplaced the cause,
+and row 21 the cause and the fix that stands. The run record Port budgets of
+the late revision in sign-off gives the detail.
 
 === ===================================================== ======== ================================================ ==============================
 No. Failing case                                          Severity Fix                                              Covered by
 === ===================================================== ======== ================================================ ==============================
-20  The late revision's SDC with the base budgets of 42%  high     The late budgets are held by the project's own   ``make port-budgets``, the
-    and 40% passes sign-off, because the locked entries            check on the constraints that sign-off read      listed sign-off fault
-    bind on those ports in every order of the parts.               back, and the fault stays listed as a fault of
-                                                                   the command
+20  The late revision's SDC with the base budgets of 42%  high     First taken for a fault of the sign-off command, Superseded by row 21
+    and 40% passes sign-off, because the locked entries            with a stand-in check of the project's own;
+    bind on those ports in every order of the parts.               both are withdrawn
+21  Both revisions named their functional mode ``func``,  high     The late functional mode is ``func_eco`` and     Fault ``eco_base_budgets``,
+    and the locked base entries on the slice and lane              its 50% and 48% entries name it; the locked      caught by ``sdc``
+    ports name that mode and come first, so the late               base entries stop at ``func``, optional; the     (``input_delay/func_eco``,
+    revision's entries on the same ports never bound.              scan budgets name ``func*``                      ``output_delay/func_eco``)
 === ===================================================== ======== ================================================ ==============================

@@ -62,3 +62,46 @@ patched constraints, and fails the committed case
 
 F1 took 86 minutes on four threads, because each fault extracts the layout
 again and times it in a copy of the project.
+
+Correction: the cause was the mode name
+=======================================
+
+The diagnosis above was wrong, and so was the ``tool:`` row that followed it.
+Sign-off reads the locked limits first, and of the entries whose port name
+and mode match, the first binds; an entry that only some revisions use is
+marked ``optional``. The locked slice and lane entries named the mode
+``func``, and both revisions named their functional mode ``func``, so the late
+revision's own entries on the same ports could never bind. The command did
+what its description says.
+
+Change
+------
+
+The locked limits now give the clock, configuration and SYSREF entries to the
+modes ``func*`` and the base slice and lane budgets to the mode ``func``
+alone, marked optional. The late revision's functional mode is named
+``func_eco`` in ``signoff/eco.toml``, and its slice (50%) and lane (48%)
+entries name that mode. The scan budgets of the project's configuration name
+``func*``, so that they hold in both revisions. The ``tool:`` row is gone
+from ``signoff/pending``, and ``make port-budgets``, which stood in for the
+late budgets, was removed with its case: it would now repeat the ``sdc``
+check.
+
+Run F3
+------
+
+F3 ran ``signoff run -D revision=eco --only sdc,faults`` on eight threads on
+the late layout of release 1.0 with the changed configuration. On the
+committed SDC, ``sdc`` passed all 21 items, among them
+``input_delay/func_eco`` and ``output_delay/func_eco``, and ``unmatched``
+found no tighter entry that binds nothing. In the fault's copy the same two
+items went from pass to fail, and ``faults`` passed::
+
+    fail input_delay/func_eco: slice_data[0], slice_data[100], slice_data[101] and 669 more:
+         [0, 0.3953] ns against the mean clock arrival at SS (min at most 0, max at least 0.470585)
+    fail output_delay/func_eco: lane_data[0], lane_data[100], lane_data[101] and 594 more:
+         [0, 0.3765] ns against the mean clock arrival at SS (min at most 0, max at least 0.451762)
+    pass eco_base_budgets: caught by sdc:input_delay/func_eco
+
+``sdc`` took 23 minutes and ``faults`` 42, since the fault's copy extracts
+and times the layout again.

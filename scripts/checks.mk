@@ -23,7 +23,7 @@ $(shell mkdir -p $(CHECK_DIR))
 .PHONY: clock-tree clock-tree-cases vt-share vt-share-cases pin-order-cases
 
 checks: scan-shift xcheck clock-tree vt-share
-checks-cases: scan-shift-cases xcheck-cases clock-tree-cases vt-share-cases pin-order-cases port-budgets-cases
+checks-cases: scan-shift-cases xcheck-cases clock-tree-cases vt-share-cases pin-order-cases
 
 # ==============================================================================
 # Verdicts
@@ -207,22 +207,3 @@ vt-share-cases:
 pin-order-cases:
 	$(call run_cases,pin-order,$(wildcard tests/cases/pin-order/*.def), \
 	  $(CHECK_PYTHON) scripts/pin_order.py $$case $$work/pin_order.txt)
-
-# ==============================================================================
-# Port budgets of the late revision
-# ==============================================================================
-
-# The late revision's own budgets, in the constraints that its sign-off run
-# read back at each corner. Sign-off binds the locked base budgets on these
-# ports whatever the revision's part says, so this check stands in.
-PORT_BUDGET_RUN ?= build/signoff/andernach_tpl-eco
-port_budgets     = $(CHECK_PYTHON) scripts/port_budgets.py --period 0.94117 \
-                   --input 'slice_data*=0.50' --output 'lane_*=0.48' $(1)
-
-.PHONY: port-budgets port-budgets-cases
-
-port-budgets:
-	$(call port_budgets,$(foreach corner,SS TT FF,$(PORT_BUDGET_RUN)/timing/func/$(corner)/effective.sdc))
-
-port-budgets-cases:
-	$(call run_cases,port-budgets,$(wildcard tests/cases/port-budgets/*.sdc),$(call port_budgets,$$case))

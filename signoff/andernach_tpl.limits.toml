@@ -25,17 +25,18 @@ macro_mw.fakeregfile_64x64 = 1.5
 # Clocks
 # ==============================================================================
 
-# Main clock, 1.0625 GHz rounded down to 10 fs
+# Main clock, 1.0625 GHz rounded down to 10 fs, in the functional mode of
+# either revision (func, func_eco)
 [[timing.clock]]
 name           = "clk"
-modes          = ["func"]
+modes          = ["func*"]
 period_ns      = 0.94117
 uncertainty_ns = [0.008, 0.028]
 
 # Config clock
 [[timing.clock]]
 name           = "cfg_clk"
-modes          = ["func"]
+modes          = ["func*"]
 period_ns      = 4.0
 uncertainty_ns = [0.008, 0.028]
 
@@ -50,36 +51,41 @@ uncertainty_ns = [0.008, 0.028]
 # Port budgets
 # ==============================================================================
 
-# Slice inputs
+# Slice inputs and lane outputs of the base revision. The late revision's
+# functional mode, func_eco, has tighter budgets on these ports in its own
+# part, and the first entry that matches binds, so these two stop at the base
+# revision's mode. They are optional because the late revision has no mode of
+# that name.
 [[timing.port]]
 name      = "slice_*"
 modes     = ["func"]
+optional  = true
 input_pct = [0, 42]
 
-# Lane outputs
 [[timing.port]]
 name       = "lane_*"
 modes      = ["func"]
+optional   = true
 output_pct = [0, 40]
 
-# Config stream
+# Config stream, in either revision
 [[timing.port]]
 name       = "cfg_in_*"
-modes      = ["func"]
+modes      = ["func*"]
 input_pct  = [0, 45]
 output_pct = [0, 45]
 
-# Config responses
+# Config responses, in either revision
 [[timing.port]]
 name       = "cfg_out_*"
-modes      = ["func"]
+modes      = ["func*"]
 input_pct  = [0, 45]
 output_pct = [0, 45]
 
-# SYSREF
+# SYSREF, in either revision
 [[timing.port]]
 name      = "sysref"
-modes     = ["func"]
+modes     = ["func*"]
 input_pct = [0, 45]
 
 # ==============================================================================

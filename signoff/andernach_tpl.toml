@@ -27,10 +27,10 @@ load_ff = 3
 name      = "*rst_n"
 input_pct = [0, 0]
 
-# Scan chains, idle in functional mode
+# Scan chains, idle in the functional mode of either revision
 [[timing.port]]
 name       = "scan_*"
-modes      = ["func"]
+modes      = ["func*"]
 input_pct  = [0, 40]
 output_pct = [0, 40]
 
