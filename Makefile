@@ -213,5 +213,5 @@ signoff: layout
 	$(MAKE) eco eco-equiv eco-check eco-check-cases
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) -D revision=eco $(SIGNOFF_FLAGS) || echo eco >> $(SIGNOFF_FAILED)
 	$(MAKE) checks $(call final_checks,build/eco,eco)
-	$(MAKE) views
+	$(MAKE) views views-cases
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "sign-off failed: $$(cat $(SIGNOFF_FAILED))"; exit 1; fi

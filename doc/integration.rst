@@ -16,7 +16,9 @@ Andernach-TPL block specification.
 Every figure below comes from the release run of version 1.0, recorded in the
 run record "Release 1.0". It ran the whole sign-off of each revision:
 ``andernach_tpl-base`` for the base and ``andernach_tpl-eco`` for the late
-revision. The same runs fill the views folders.
+revision. The same runs fill the views folders. The figures of the resolved
+constraints and of the timing views against flat timing come from run views-1
+on that release's data, recorded in the run record "Views 1".
 
 Views
 =====
@@ -34,58 +36,134 @@ Folder               Revision   Layout         Sign-off run
 ``make views`` builds both folders from the final layout and the output of
 the whole sign-off run of each revision. It fails when either is missing,
 when the run was partial, when the DEF, GDS or constraints differ from the
-files that the run judged, or when any view or report cannot be written.
-``make signoff`` builds them last, after both sign-off runs. Every folder
-holds the files below, and a ``README.txt`` that lists them.
+files that the run judged, when any view, resolved constraint file or report
+cannot be written, or when either check below fails. ``make signoff``
+builds them last, after both sign-off runs. Every folder holds the
+files below, and a ``README.txt`` that lists them.
 
-=============================== ==============================================
-File                            Contents
-=============================== ==============================================
-``andernach_tpl.gds``           layout with fill, the SRAMs as empty cells
-``andernach_tpl.lef``           outline, pins, and the block's metal on M1 to
-                                M9 as obstructions
-``andernach_tpl_ss.lib``,       timing views at SS, TT and FF
+=================================== ==========================================
+File                                Contents
+=================================== ==========================================
+``andernach_tpl.gds``               layout with fill, the SRAMs as empty cells
+``andernach_tpl.lef``               outline, pins, and the block's metal on M1
+                                    to M9 as obstructions
+``andernach_tpl_ss.lib``,           timing views at SS, TT and FF
 ``_tt.lib``, ``_ff.lib``
-``andernach_tpl.v``             final netlist with the scan chains
-``andernach_tpl.spef``          parasitics of the final layout
-``constraints/``                the SDC of each mode, as signed off
-``pin_order.txt``               every port with its edge, layer, position and
-                                order along the edge
-``reports/signoff_excerpt.txt`` port budgets, clock arrival and IR drop from
-                                the run's report
-``reports/timing/MODE/CORNER/`` worst setup and hold paths of each mode at
-                                SS, TT and FF
-``reports/ir/``                 static IR drop of VDD and VSS
-=============================== ==============================================
-
-The constraints keep their folders inside the views, because the late
-revision's functional SDC reads the base file by a path relative to itself.
-The table gives the file that each mode reads.
-
-========= ============================ =====================================
-Mode      Base                         Late revision
-========= ============================ =====================================
-func      ``constraints/func.sdc``     ``constraints/eco/func.sdc``, which
-                                       reads ``constraints/func.sdc`` first
-shift     ``constraints/shift.sdc``    ``constraints/shift.sdc``
-========= ============================ =====================================
-
-Every SDC sources the sign-off command's helper ``/opt/signoff/sdc.tcl``,
-which sets the port budgets against the mean clock arrival. It must be found
-at that path where the SDC is read.
-
-Each timing view is written in a place-and-route session of its own corner,
-because with several corners loaded the fast view takes the slow
-clock-to-output. The views are written in the functional mode from the SDC
-copies in the folder. They leave out the SDC's driving cells, which the top
-level times itself, and the block's internal path exceptions, which can only
-make them pessimistic. No flat timing of the top level against the views has
-been run.
+``andernach_tpl.v``                 final netlist with the scan chains
+``andernach_tpl.spef``              parasitics that the sign-off run
+                                    extracted, the same at every corner
+``constraints/``                    the SDC of each mode, as the flow reads it
+``constraints/resolved/``           the constraints of each mode and corner as
+                                    the run read them, resolved to numbers
+``pin_order.txt``                   every port with its edge, layer, position
+                                    and order along the edge
+``reports/signoff_excerpt.txt``     port budgets, clock arrival and IR drop
+                                    from the run's report
+``reports/timing/MODE/CORNER/``     worst setup and hold paths of each mode at
+                                    SS, TT and FF
+``reports/ir/``                     static IR drop of VDD and VSS
+``reports/ports/``                  worst slack at every port, flat and
+                                    through each timing view
+``reports/resolved_check.txt``      resolved constraints against the run
+``reports/views_compare.txt``       timing views against flat timing
+=================================== ==========================================
 
 The SRAMs have a typical-only timing view, which every corner reads with a 10%
 derate. Every figure that involves an SRAM is therefore an estimate. That
 covers the SRAM arcs in the timing views and reports, the power and the static
 IR drop.
+
+Constraints for each use
+------------------------
+
+The block's constraints come in two forms, the flow's SDC files and the
+resolved files, and the timing views stand for the block at the top level.
+The table gives which file serves which use.
+
+================================ ===================================== ==========================
+Use                              File                                  Needs
+================================ ===================================== ==========================
+The block's own flow and         ``constraints/*.sdc``                 the sign-off command's
+sign-off                                                               helper at its install path
+Flat timing of the block         ``constraints/resolved/MODE_CORNER``  the kit's Liberty files
+without the helper               ``.sdc``                              only
+The block as one cell at the     ``andernach_tpl_*.lib``               the top level's drivers,
+top level                                                              derates and the bounds
+                                                                       below
+================================ ===================================== ==========================
+
+The flow's SDC files keep their folders inside the views, because the late
+revision's functional SDC reads the base file by a path relative to itself.
+Each sources the sign-off command's helper ``/opt/signoff/sdc.tcl``, which
+places every port delay against a register's clock pin near the mean clock
+arrival (``-reference_pin``). The table gives the file that each mode reads.
+
+=================== ============================ =====================================
+Mode                Base                         Late revision
+=================== ============================ =====================================
+func, late          ``constraints/func.sdc``     ``constraints/eco/func.sdc``, which
+revision func_eco                                reads ``constraints/func.sdc`` first
+shift               ``constraints/shift.sdc``    ``constraints/shift.sdc``
+=================== ============================ =====================================
+
+A resolved file holds, for one mode at one corner, the constraints as the
+sign-off run read them back, in ps and fF. Every port delay is a plain number
+against the clock at its port. The sign-off run's timer counts an input delay
+from the late arrival at its reference pin for ``-max`` and from the early
+arrival for ``-min``, and an output delay's capture edge from the same
+arrivals, so the resolved delay is the delay plus that arrival at an input and
+the delay less it at an output. The header of each file gives the arrivals.
+The router's own timer reads the reference pin of an output otherwise, from
+the early arrival for ``-max`` with credit for the clock path shared with the
+reference register, which makes every output budget 22.0 to 23.5 ps tighter
+at SS than sign-off found it. The resolved files carry sign-off's reading.
+
+The check of the resolved files times the flat layout with each of them.
+Every input's worst setup and hold slack must agree with the router's timing
+of the run's own constraints to 0.01 ps, and every output's with the run's
+own table to 1 ps, since the two timers round a path's delays a little apart.
+In run views-1 the inputs agreed to 0.0001 ps and the outputs to 0.72 ps
+(``cfg_out_data[3]`` at SS), in both revisions and modes.
+
+Timing views against flat timing
+--------------------------------
+
+Each timing view is written in a place-and-route session of its own corner,
+because with several corners loaded the fast view takes the slow
+clock-to-output. The views are written in the functional mode from the SDC
+copies in the folder, with the parasitics that the sign-off run extracted.
+They leave out the SDC's driving cells and hold no derate of their own on
+their delays, so the top level gives them its drivers and derates like any
+cell. They also leave out the block's path exceptions. The top level must
+therefore bound two crossings as the block does: the response FIFO words
+(``clk``) into ``cfg_out_data`` to one ``cfg_clk`` period with no hold check,
+and ``rst_n`` and ``cfg_rst_n`` to one ``clk`` period with no hold check.
+
+The check times each view as the one cell of a wrapper, with the resolved
+functional constraints and the first crossing bound, and holds the worst
+slack at every port of the slice, lane, configuration, SYSREF and scan groups
+against flat timing of the final netlist. A view may promise at most 2 ps
+more slack than flat timing, a quarter of the 8 ps hold uncertainty, and may
+fall at most 10 ps short, about 1% of the ``clk`` period. The table gives the
+largest difference in run views-1, view less flat, over the three corners.
+
+=========== ================== ==================
+Group       Base               Late revision
+=========== ================== ==================
+Slices      -1.06 ps           -1.06 ps
+Lanes       -0.70 ps           -0.67 ps
+Cfg         -5.98 ps           -6.04 ps
+SYSREF      -0.21 ps           -0.21 ps
+Scan        -0.66 ps           -0.66 ps
+=========== ================== ==================
+
+The views are optimistic by at most 0.83 ps, at slice holds. The larger
+differences in the configuration group are pessimistic: the crossing into
+``cfg_out_data`` carries the block's clock latency inside the view's arc,
+where the block bounds it without, and the hold of ``cfg_in_valid`` comes out
+2.2 to 5.2 ps short. The release 1.0
+views, written with the layout flow's own parasitics, were up to 8.1 ps
+optimistic in the base and 12.6 ps in the late revision, and fail the check.
 
 Pins and placement
 ==================

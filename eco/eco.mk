@@ -117,10 +117,10 @@ eco-signoff: eco
 # Hand-off views
 # ==============================================================================
 
-.PHONY: views-eco
+.PHONY: views-eco views-compare-eco
 
 eco_view_sdc     = $(ECO_SDC) $(FUNC_SDC) $(SHIFT_SDC)
-eco_view_layout  = $(addprefix $(ECO_DIR)/,eco_final.odb eco_final.spef final.def final.gds final.v)
+eco_view_layout  = $(addprefix $(ECO_DIR)/,eco_final.odb final.def final.gds final.v)
 
 views: views-eco
 views-eco: $(VIEW_DIR)/eco/README.txt
@@ -129,4 +129,8 @@ $(ECO_DIR)/views.sha: FORCE
 	$(call view_inputs,$(ECO_SIGNOFF_DIR),$(eco_view_layout) $(eco_view_sdc) signoff/eco.toml)
 
 $(VIEW_DIR)/eco/README.txt: $(ECO_DIR)/views.sha
-	$(call hand_off,eco,$(ECO_DIR),$(ECO_DIR)/eco_final.odb,$(ECO_DIR)/eco_final.spef,$(ECO_SIGNOFF_DIR),$(eco_view_sdc))
+	$(call hand_off,eco,$(ECO_DIR),$(ECO_DIR)/eco_final.odb,$(ECO_SIGNOFF_DIR),$(eco_view_sdc))
+
+views-compare: views-compare-eco
+views-compare-eco:
+	$(call compare_views,$(VIEW_DIR)/eco,eco)

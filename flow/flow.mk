@@ -168,13 +168,20 @@ VIEW_DIR         ?= build/views
 FLOW_SIGNOFF_DIR ?= build/signoff/$(TOP)-base
 FLOW_LIBS_TT     ?= $(call flow_libs,TT)
 SHIFT_SDC        ?= constraints/shift.sdc
+
+# A timing view may promise at most VIEW_OPTIMISM ps more slack at a port than
+# flat timing gives, a quarter of the 8 ps hold uncertainty, and may fall at
+# most VIEW_PESSIMISM ps short, about 1% of the clk period.
+VIEW_OPTIMISM    ?= 2
+VIEW_PESSIMISM   ?= 10
 view_corners      = ss tt ff
-view_scripts      = flow/views.tcl $(flow_scripts) scripts/pin_order.py scripts/hand_off.py
+view_scripts      = flow/views.tcl flow/resolve_sdc.tcl flow/port_slacks.tcl flow/view_bounds.tcl $(flow_scripts) \
+                    scripts/pin_order.py scripts/hand_off.py scripts/port_slacks.py
 view_kit          = $(flow_views) $(FLOW_LIBS_TT)
 
 export FLOW_LIBS_TT
 
-.PHONY: views views-base
+.PHONY: views views-base views-compare views-compare-base views-cases
 
 # A revision's views are taken from its final layout and its whole sign-off
 # run, which must both be there. Neither is rebuilt here, because the views
@@ -185,35 +192,106 @@ views-base: $(VIEW_DIR)/base/README.txt
 # $(call view_inputs,SIGNOFF_DIR,FILES)
 define view_inputs
 	@test -s $(1)/report.json || { echo "views: no sign-off run in $(1)"; exit 1; }
-	$(call stamp,$(1)/report.json $(2) $(view_scripts) $(view_kit),$(VIEW_DIR) $(view_corners))
+	$(call stamp,$(1)/report.json $(wildcard $(1)/parasitics/*.spef $(1)/timing/*/*/effective.sdc) \
+	  $(2) $(view_scripts) $(view_kit),$(VIEW_DIR) $(view_corners) $(VIEW_OPTIMISM) $(VIEW_PESSIMISM))
 endef
 
-# $(call hand_off,REVISION,LAYOUT_DIR,DATABASE,SPEF,SIGNOFF_DIR,SDC_FILES)
+# $(call timer,SCRIPT,LOG): one timer session, with LOG.log and LOG.stderr
+timer = $(call place_and_route,$(1),$(2).log) > /dev/null 2> $(2).stderr \
+        || { tail -n 20 $(2).log; cat $(2).stderr; exit 1; }
+
+# Sign-off's corner folders are named in capitals.
+view_upper = $$(echo $(1) | tr a-z A-Z)
+
+# $(call resolve_views,VIEWS,REVISION,DATABASE,SIGNOFF_DIR)
+# Each mode's constraints as the run read them at each corner, with the port
+# delays resolved to numbers, and the flat port slacks with them. The check
+# holds the inputs to the router's own reading of the run's constraints and
+# the outputs to the run's own table.
+define resolve_views
+	@modes=$$($(PYTHON) scripts/hand_off.py --list-modes --config signoff/$(2).toml) && [ -n "$$modes" ] \
+	  || { echo "views: signoff/$(2).toml names no mode"; exit 1; }; \
+	mkdir -p $(1)/constraints/resolved $(1)/reports/ports; \
+	cases=""; \
+	for mode in $$modes; do \
+	  for corner in $(view_corners); do \
+	    run=$(4)/timing/$$mode/$(call view_upper,$$corner); \
+	    spef=$(4)/parasitics/$(call view_upper,$$corner).spef; \
+	    log=$(VIEW_DIR)/logs/$(2)/$${mode}_$$corner; \
+	    echo "views: $(2) constraints of $$mode at $$corner"; \
+	    env RESOLVE_CORNER=$$corner RESOLVE_MODE=$$mode RESOLVE_RUN=$$(basename $(4)) RESOLVE_DATABASE=$(3) \
+	      RESOLVE_EFFECTIVE=$$run/effective.sdc RESOLVE_SPEF=$$spef \
+	      RESOLVE_SDC=$(1)/constraints/resolved/$${mode}_$$corner.sdc \
+	      $(call timer,flow/resolve_sdc.tcl,$$log.resolve); \
+	    env PORT_CORNER=$$corner PORT_TOP=$(TOP) PORT_DATABASE=$(3) PORT_SPEF=$$spef \
+	      PORT_SDC=$$run/effective.sdc PORT_TIME_UNIT=ns PORT_TABLE=$$log.effective.tsv \
+	      $(call timer,flow/port_slacks.tcl,$$log.effective); \
+	    env PORT_CORNER=$$corner PORT_TOP=$(TOP) PORT_DATABASE=$(3) PORT_SPEF=$$spef \
+	      PORT_SDC=$(1)/constraints/resolved/$${mode}_$$corner.sdc PORT_TABLE=$(1)/reports/ports/$${mode}_$$corner.tsv \
+	      $(call timer,flow/port_slacks.tcl,$$log.flat); \
+	    cases="$$cases --case $$mode $$corner $$log.effective.tsv $(1)/reports/ports/$${mode}_$$corner.tsv $$run/sta.tsv"; \
+	  done; \
+	done; \
+	$(PYTHON) scripts/port_slacks.py resolved $$cases --report $(1)/reports/resolved_check.txt > $(VIEW_DIR)/logs/$(2)/resolved_check.log \
+	  || { cat $(VIEW_DIR)/logs/$(2)/resolved_check.log; exit 1; }; \
+	tail -n 1 $(1)/reports/resolved_check.txt
+endef
+
+# $(call compare_views,VIEWS,REVISION)
+# Each timing view as one cell in a wrapper, against the flat port slacks,
+# both with the main mode's resolved constraints, held to the bounds above at
+# every port of the groups.
+define compare_views
+	@test -s $(1)/$(TOP).v || { echo "views: no views in $(1)"; exit 1; }
+	@mode=$$($(PYTHON) scripts/hand_off.py --list-modes --config signoff/$(2).toml | head -n 1) && [ -n "$$mode" ] \
+	  || { echo "views: signoff/$(2).toml names no mode"; exit 1; }; \
+	mkdir -p $(VIEW_DIR)/logs/$(2) $(1)/reports/ports; \
+	cases=""; \
+	for corner in $(view_corners); do \
+	  log=$(VIEW_DIR)/logs/$(2)/view_$$corner; \
+	  echo "views: $(2) timing view at $$corner against flat timing"; \
+	  env PORT_CORNER=$$corner PORT_TOP=$(TOP) PORT_VIEW=$(1)/$(TOP)_$$corner.lib PORT_NETLIST=$(1)/$(TOP).v \
+	    PORT_WRAPPER=$$log.v PORT_VIEW_BOUNDS=flow/view_bounds.tcl \
+	    PORT_SDC=$(1)/constraints/resolved/$${mode}_$$corner.sdc PORT_TABLE=$(1)/reports/ports/view_$$corner.tsv \
+	    $(call timer,flow/port_slacks.tcl,$$log); \
+	  cases="$$cases --case $$corner $(1)/reports/ports/$${mode}_$$corner.tsv $(1)/reports/ports/view_$$corner.tsv"; \
+	done; \
+	$(PYTHON) scripts/port_slacks.py views --revision $(2) --optimism $(VIEW_OPTIMISM) --pessimism $(VIEW_PESSIMISM) $$cases \
+	  --report $(1)/reports/views_compare.txt > $(VIEW_DIR)/logs/$(2)/views_compare.log \
+	  || { cat $(VIEW_DIR)/logs/$(2)/views_compare.log; exit 1; }; \
+	tail -n 1 $(1)/reports/views_compare.txt
+endef
+
+# $(call hand_off,REVISION,LAYOUT_DIR,DATABASE,SIGNOFF_DIR,SDC_FILES)
 # The first SDC is the functional mode's, which the timing views are written
 # with. The SDC files keep their folders in the views, because one may source
 # another by a relative path, and the views are written from those copies to
-# prove that they read. The folder is built under another name and moved into
-# place when complete, so that a failed build leaves nothing that looks done.
+# prove that they read. The views are written with the parasitics that the
+# run extracted, which it holds the same at every corner, so one SPEF goes
+# with them. The folder is built under another name and moved into place when
+# complete, so that a failed build leaves nothing that looks done.
 define hand_off
 	$(if $(value place_and_route),,$(error no place_and_route command, which tools/tools.mk defines))
-	@rm -rf $(VIEW_DIR)/$(1).new && mkdir -p $(VIEW_DIR)/$(1).new $(VIEW_DIR)/logs
-	@cp --parents $(6) $(VIEW_DIR)/$(1).new/
-	@$(PYTHON) scripts/hand_off.py --check-inputs --signoff $(5) --config signoff/$(1).toml \
+	@rm -rf $(VIEW_DIR)/$(1).new $(VIEW_DIR)/logs/$(1) && mkdir -p $(VIEW_DIR)/$(1).new $(VIEW_DIR)/logs/$(1)
+	@cp --parents $(5) $(VIEW_DIR)/$(1).new/
+	@$(PYTHON) scripts/hand_off.py --check-inputs --signoff $(4) --config signoff/$(1).toml \
 	  --views $(VIEW_DIR)/$(1).new --revision $(1) --top $(TOP) --corners $(view_corners) \
 	  --layout $(2)/final.def $(2)/final.gds
 	@for corner in $(view_corners); do \
+	  cmp -s $(4)/parasitics/$(call view_upper,$(firstword $(view_corners))).spef $(4)/parasitics/$(call view_upper,$$corner).spef \
+	    || { echo "views: the run's parasitics differ between corners, and the views ship one SPEF"; exit 1; }; \
 	  echo "views: $(1) at $$corner"; \
-	  env VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR)/$(1).new VIEW_DATABASE=$(3) VIEW_SPEF=$(4) \
-	    FLOW_SDC=$(VIEW_DIR)/$(1).new/$(firstword $(6)) \
-	    $(call place_and_route,flow/views.tcl,$(VIEW_DIR)/logs/$(1)_$$corner.log) \
-	    > /dev/null 2> $(VIEW_DIR)/logs/$(1)_$$corner.stderr \
-	    || { tail -n 20 $(VIEW_DIR)/logs/$(1)_$$corner.log; cat $(VIEW_DIR)/logs/$(1)_$$corner.stderr; exit 1; }; \
+	  env VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR)/$(1).new VIEW_DATABASE=$(3) \
+	    VIEW_SPEF=$(4)/parasitics/$(call view_upper,$$corner).spef FLOW_SDC=$(VIEW_DIR)/$(1).new/$(firstword $(5)) \
+	    $(call timer,flow/views.tcl,$(VIEW_DIR)/logs/$(1)/view_$$corner.write); \
 	done
 	@cp $(2)/final.gds $(VIEW_DIR)/$(1).new/$(TOP).gds
 	@cp $(2)/final.v $(VIEW_DIR)/$(1).new/$(TOP).v
-	@cp $(4) $(VIEW_DIR)/$(1).new/$(TOP).spef
+	@cp $(4)/parasitics/$(call view_upper,$(firstword $(view_corners))).spef $(VIEW_DIR)/$(1).new/$(TOP).spef
 	@$(PYTHON) scripts/pin_order.py $(2)/final.def $(VIEW_DIR)/$(1).new/pin_order.txt
-	@$(PYTHON) scripts/hand_off.py --signoff $(5) --config signoff/$(1).toml \
+	$(call resolve_views,$(VIEW_DIR)/$(1).new,$(1),$(3),$(4))
+	$(call compare_views,$(VIEW_DIR)/$(1).new,$(1))
+	@$(PYTHON) scripts/hand_off.py --signoff $(4) --config signoff/$(1).toml \
 	  --views $(VIEW_DIR)/$(1).new --revision $(1) --top $(TOP) --corners $(view_corners) \
 	  --layout $(2)/final.def $(2)/final.gds
 	@rm -rf $(VIEW_DIR)/$(1) && mv $(VIEW_DIR)/$(1).new $(VIEW_DIR)/$(1)
@@ -221,13 +299,51 @@ define hand_off
 endef
 
 base_view_sdc     = $(FLOW_SDC) $(SHIFT_SDC)
-base_view_layout  = $(addprefix $(FLOW_DIR)/,7_finish.odb 7_finish.spef final.def final.gds final.v)
+base_view_layout  = $(addprefix $(FLOW_DIR)/,7_finish.odb final.def final.gds final.v)
 
 $(FLOW_DIR)/views.sha: FORCE
 	$(call view_inputs,$(FLOW_SIGNOFF_DIR),$(base_view_layout) $(base_view_sdc) signoff/base.toml)
 
 $(VIEW_DIR)/base/README.txt: $(FLOW_DIR)/views.sha
-	$(call hand_off,base,$(FLOW_DIR),$(FLOW_DIR)/7_finish.odb,$(FLOW_DIR)/7_finish.spef,$(FLOW_SIGNOFF_DIR),$(base_view_sdc))
+	$(call hand_off,base,$(FLOW_DIR),$(FLOW_DIR)/7_finish.odb,$(FLOW_SIGNOFF_DIR),$(base_view_sdc))
+
+# The views in place against flat timing again, without building them
+views-compare: views-compare-base
+views-compare-base:
+	$(call compare_views,$(VIEW_DIR)/base,base)
+
+# ==============================================================================
+# Checks of the views
+# ==============================================================================
+
+# Each case plants one fault in a copy of the base views or in one of their
+# inputs: a file left out, a resolved port delay put back as the run wrote it,
+# a timing view of the wrong corner.
+view_main_mode = $$($(PYTHON) scripts/hand_off.py --list-modes --config signoff/base.toml | head -n 1)
+
+views-cases:
+	@test -s $(VIEW_DIR)/base/README.txt || { echo "views: no base views in $(VIEW_DIR)"; exit 1; }
+	$(call run_cases,views-complete,$(wildcard tests/cases/views-complete/*.env), \
+	  cp -rs $(abspath $(VIEW_DIR)/base) $$work/views && rm -f $$work/views/$$(sed -n 's/^VIEW_DROP=//p' $$case) && \
+	  $(PYTHON) scripts/hand_off.py --check-views --config signoff/base.toml --views $$work/views \
+	    --revision base --top $(TOP) --corners $(view_corners))
+	$(call run_cases,views-resolved,$(wildcard tests/cases/views-resolved/*.sed), \
+	  mode=$(view_main_mode) && resolved=$(VIEW_DIR)/base/constraints/resolved/$${mode}_ss.sdc && \
+	  sed -f $$case $$resolved > $$work/resolved.sdc && ! cmp -s $$work/resolved.sdc $$resolved && \
+	  env PORT_CORNER=ss PORT_TOP=$(TOP) PORT_DATABASE=$(FLOW_DIR)/7_finish.odb \
+	    PORT_SPEF=$(FLOW_SIGNOFF_DIR)/parasitics/SS.spef PORT_SDC=$$work/resolved.sdc PORT_TABLE=$$work/flat.tsv \
+	    $(call timer,flow/port_slacks.tcl,$$work/flat) && \
+	  $(PYTHON) scripts/port_slacks.py resolved --report $$work/resolved_check.txt --case $$mode ss \
+	    $(VIEW_DIR)/logs/base/$${mode}_ss.effective.tsv $$work/flat.tsv $(FLOW_SIGNOFF_DIR)/timing/$$mode/SS/sta.tsv)
+	$(call run_cases,views-compare,$(wildcard tests/cases/views-compare/*.env), \
+	  mode=$(view_main_mode) && corner=$$(sed -n 's/^VIEW_CORNER=//p' $$case) && \
+	  view=$$(sed -n 's/^VIEW_LIB=//p' $$case) && \
+	  env PORT_CORNER=$$corner PORT_TOP=$(TOP) PORT_VIEW=$(VIEW_DIR)/base/$$view PORT_NETLIST=$(VIEW_DIR)/base/$(TOP).v \
+	    PORT_WRAPPER=$$work/view.v PORT_VIEW_BOUNDS=flow/view_bounds.tcl PORT_TABLE=$$work/view.tsv \
+	    PORT_SDC=$(VIEW_DIR)/base/constraints/resolved/$${mode}_$$corner.sdc \
+	    $(call timer,flow/port_slacks.tcl,$$work/view) && \
+	  $(PYTHON) scripts/port_slacks.py views --revision base --optimism $(VIEW_OPTIMISM) --pessimism $(VIEW_PESSIMISM) \
+	    --report $$work/views_compare.txt --case $$corner $(VIEW_DIR)/base/reports/ports/$${mode}_$$corner.tsv $$work/view.tsv)
 
 # ==============================================================================
 # Picture and checks

@@ -34,6 +34,7 @@ mutants-1   testbench        -       -      -      -        -     -          ``m
 hold-1      GDS (trial)      +71.7   0      +11.1  -        -     -          ``hold_1.rst``
 faults-1    sign-off ``sdc`` -       -      -      -        -     -          ``faults_1.rst``
 release-1   GDS, both        +71.7   0      +11.1  -        0     10,871     ``release_1.rst``
+views-1     views, both      -       -      -      -        -     -          ``views_1.rst``
 =========== ================ ======= ====== ====== ======== ===== ========== ====================
 
 A dash means that the run stopped on another fault before that figure was
