@@ -183,7 +183,7 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-cases
 	$(MAKE) scan-shift xcheck vt-share
-	$(MAKE) scan-shift-cases xcheck-cases vt-share-cases pin-order-cases
+	$(MAKE) scan-shift-cases xcheck-cases vt-share-cases pin-order-cases delay-cells-cases
 
 # ==============================================================================
 # Sign-off of both revisions
@@ -214,4 +214,5 @@ signoff: layout
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) -D revision=eco $(SIGNOFF_FLAGS) || echo eco >> $(SIGNOFF_FAILED)
 	$(MAKE) checks $(call final_checks,build/eco,eco)
 	$(MAKE) views views-cases
+	$(MAKE) delay-cells
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "sign-off failed: $$(cat $(SIGNOFF_FAILED))"; exit 1; fi

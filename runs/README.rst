@@ -35,6 +35,7 @@ hold-1      GDS (trial)      +71.7   0      +11.1  -        -     -          ``h
 faults-1    sign-off ``sdc`` -       -      -      -        -     -          ``faults_1.rst``
 release-1   GDS, both        +71.7   0      +11.1  -        0     10,871     ``release_1.rst``
 views-1     views, both      -       -      -      -        -     -          ``views_1.rst``
+holdcells-1 release-1 timed  +71.7   0      +11.1  -        -     -          ``holdcells_1.rst``
 =========== ================ ======= ====== ====== ======== ===== ========== ====================
 
 A dash means that the run stopped on another fault before that figure was

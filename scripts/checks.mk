@@ -207,3 +207,69 @@ vt-share-cases:
 pin-order-cases:
 	$(call run_cases,pin-order,$(wildcard tests/cases/pin-order/*.def), \
 	  $(CHECK_PYTHON) scripts/pin_order.py $$case $$work/pin_order.txt)
+
+# ==============================================================================
+# Delay cells
+# ==============================================================================
+
+DELAY_CELLS_DIR              := $(CHECK_DIR)/delay_cells
+DELAY_CELLS_NETLISTS         ?= build/flow/final.v build/eco/final.v
+DELAY_CELLS_MAX_TOTAL        ?=
+DELAY_CELLS_MAX_SRAM         ?=
+DELAY_CELLS_MAX_SRAM_DATA    ?=
+DELAY_CELLS_MAX_SRAM_CONTROL ?=
+DELAY_CELLS_MAX_REG          ?=
+DELAY_CELLS_MAX_SCAN         ?=
+DELAY_CELLS_MAX_OTHER        ?=
+
+delay_cell_limits = $(if $(DELAY_CELLS_MAX_TOTAL),--max-total $(DELAY_CELLS_MAX_TOTAL)) \
+                    $(if $(DELAY_CELLS_MAX_SRAM),--max-sram $(DELAY_CELLS_MAX_SRAM)) \
+                    $(if $(DELAY_CELLS_MAX_SRAM_DATA),--max-sram-data $(DELAY_CELLS_MAX_SRAM_DATA)) \
+                    $(if $(DELAY_CELLS_MAX_SRAM_CONTROL),--max-sram-control $(DELAY_CELLS_MAX_SRAM_CONTROL)) \
+                    $(if $(DELAY_CELLS_MAX_REG),--max-reg $(DELAY_CELLS_MAX_REG)) \
+                    $(if $(DELAY_CELLS_MAX_SCAN),--max-scan $(DELAY_CELLS_MAX_SCAN)) \
+                    $(if $(DELAY_CELLS_MAX_OTHER),--max-other $(DELAY_CELLS_MAX_OTHER))
+
+delay_cells = $(CHECK_PYTHON) scripts/delay_cells.py $(1) --macro $(CHECK_SRAM)
+
+DELAY_CELLS_GOOD := $(wildcard tests/cases/delay-cells/pass_*.v)
+DELAY_CELLS_BAD  := $(filter-out $(DELAY_CELLS_GOOD),$(wildcard tests/cases/delay-cells/*.v))
+
+.PHONY: delay-cells delay-cells-cases
+
+# The netlists are read as they stand and are not made here, because a stale
+# stamp would start a whole layout. A missing netlist fails the check.
+delay-cells:
+	@rm -rf $(DELAY_CELLS_DIR) && mkdir -p $(DELAY_CELLS_DIR)
+	@failed=0; \
+	for netlist in $(DELAY_CELLS_NETLISTS); do \
+	  name=$$(basename $$(dirname $$netlist)); \
+	  $(call delay_cells,$$netlist) $(strip $(delay_cell_limits)) --report $(DELAY_CELLS_DIR)/$$name.txt \
+	    || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ] || { echo "delay-cells: FAIL in $$failed of the netlists"; exit 1; }
+
+# Cases named pass_* must pass with every line that they name after
+# 'expect:', the others must fail. A case gives its limits after 'args:'.
+delay-cells-cases:
+	@mkdir -p $(CHECK_DIR)/cases/delay-cells
+	@missed=0; \
+	for case in $(DELAY_CELLS_GOOD); do \
+	  work=$(CHECK_DIR)/cases/delay-cells/$$(basename $${case%.*}); \
+	  rm -rf $$work; mkdir -p $$work; \
+	  sed -n 's/^.*expect: //p' $$case > $$work/expect; \
+	  $(call delay_cells,$$case) $$(sed -n 's/^.*args: //p' $$case) > $$work/log 2>&1; status=$$?; \
+	  lost=0; \
+	  while read -r expect; do \
+	    grep -qE "$$expect" $$work/log || { echo "MISSED $$case: no line '$$expect'"; lost=$$((lost + 1)); }; \
+	  done < $$work/expect; \
+	  if [ $$status -ne 0 ] || [ $$lost -gt 0 ] || [ ! -s $$work/expect ]; then \
+	    echo "MISSED $$case: the check did not pass the good input as its case expects"; tail -n 3 $$work/log; \
+	    missed=$$((missed + 1)); \
+	  else \
+	    echo "PASSED $$case: $$(tail -n 1 $$work/log)"; \
+	  fi; \
+	done; \
+	[ $$missed -eq 0 ] && [ -n "$(DELAY_CELLS_GOOD)" ]
+	$(call run_cases,delay-cells,$(DELAY_CELLS_BAD), \
+	  $(call delay_cells,$$case) $$(sed -n 's/^.*args: //p' $$case))
