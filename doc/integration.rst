@@ -13,8 +13,8 @@ provide and what it can rely on in each revision. The pins and their
 behaviour are specified in Andernach-TPL interface, and the design in
 Andernach-TPL block specification.
 
-Every figure below comes from the release run of version 1.0, recorded in the
-run record "Release 1.0". It ran the whole sign-off of each revision:
+Every figure below comes from the release run of version 1.1, recorded in the
+run record "Release 1.1", whose layouts and figures are those of version 1.0. It ran the whole sign-off of each revision:
 ``andernach_tpl-base`` for the base and ``andernach_tpl-eco`` for the late
 revision. The same runs fill the views folders. The figures of the resolved
 constraints and of the timing views against flat timing come from run views-1

@@ -6,8 +6,8 @@ Andernach-TPL runs
 
 Each run that decided something has a record in this folder. The table lists
 every run of the base revision and of the late change. The sign-off runs are
-recorded in ``signoff_base.rst`` and ``signoff_eco.rst``, and the release run
-of both in ``release_1.rst``. Slacks are at SS in ps, hold at FF, and overflow
+recorded in ``signoff_base.rst`` and ``signoff_eco.rst``, and the release runs
+of both in ``release_1.rst`` and ``release_2.rst``. Slacks are at SS in ps, hold at FF, and overflow
 is the global router's count of gcell edges over their reserve.
 
 Run table
@@ -36,6 +36,7 @@ faults-1    sign-off ``sdc`` -       -      -      -        -     -          ``f
 release-1   GDS, both        +71.7   0      +11.1  -        0     10,871     ``release_1.rst``
 views-1     views, both      -       -      -      -        -     -          ``views_1.rst``
 holdcells-1 release-1 timed  +71.7   0      +11.1  -        -     -          ``holdcells_1.rst``
+release-2   GDS, both        +71.7   0      +11.1  -        0     10,871     ``release_2.rst``
 =========== ================ ======= ====== ====== ======== ===== ========== ====================
 
 A dash means that the run stopped on another fault before that figure was
