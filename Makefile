@@ -190,8 +190,10 @@ ci:
 # ==============================================================================
 
 # The project's own checks on a revision's final layout, with the parasitics
-# that sign-off extracted from it. $(call final_checks,LAYOUT_DIR,REVISION)
-final_checks = CHECK_NETLIST=$(1)/final.v XCHECK_NETLIST=$(1)/final.v \
+# that sign-off extracted from it. The chains are those that the clock tree
+# stage stitched again by clock leaf, which the late change keeps.
+# $(call final_checks,LAYOUT_DIR,REVISION)
+final_checks = CHECK_NETLIST=$(1)/final.v XCHECK_NETLIST=$(1)/final.v CHECK_CHAINS=build/flow/scan_chains_final.txt \
                CLOCK_TREE_DEF=$(1)/final.def VT_SHARE_DESIGN=$(1)/final.def \
                CLOCK_TREE_SPEF=build/signoff/$(TOP)-$(2)/parasitics/SS.spef
 

@@ -107,3 +107,41 @@ No. Failing case                                          Severity Fix          
     ports name that mode and come first, so the late               base entries stop at ``func``, optional; the     (``input_delay/func_eco``,
     revision's entries on the same ports never bound.              scan budgets name ``func*``                      ``output_delay/func_eco``)
 === ===================================================== ======== ================================================ ==============================
+
+Hold repair and scan order
+==========================
+
+The change that stitches the scan chains again by clock leaf after the tree
+and moves the hold margin from the estimates to the routed repair was read by
+one reviewer who had no part in it and was given only the specification and
+the change. The table gives the findings and what was done with each. The run
+record Delay cells 2 gives the figures.
+
+=== ===================================================== ======== ================================================ ==============================
+No. Failing case                                          Severity Fix                                              Covered by
+=== ===================================================== ======== ================================================ ==============================
+22  With no margin at global route, an end that the       high     The routed stage stops when hold at FF on the    ``route_hold_floor`` in the
+    routed repair misses fails at sign-off, in shift               extracted wires is under 11 ps (seen to stop at  flow; sign-off ``slack`` in
+    mode too.                                                      a 13 ps floor); sign-off times both modes at FF  both modes
+23  Two chain lists: patterns or diagnosis made from the  high     The final list is the one handed over, as        ``scan_chains.txt`` in the
+    placed order mismatch the final netlist.                       ``scan_chains.txt`` in each views folder, and    views; ``make scan-shift`` on
+                                                                   the final netlists' shift check reads it. No     the final netlists
+                                                                   patterns exist yet to regenerate.
+24  The late revision cannot restitch within its frozen   high     The late revision keeps the base chains and      Frozen check of the late
+    tree and 1,500-cell limit, and rerouted lane wires             repairs no hold; its routed hold is taken from   revision, its ``slack``
+    may pull ends under the margin.                                its sign-off run                                 at FF
+25  Routed repair of many cells late in congested areas   medium   Counted: 57 cells after detailed routing, 0      Run record Delay cells 2
+    could break the track limits.                                  router violations, overflow 9 edges, none
+                                                                   without a free track
+26  SRAM inputs lose the padding that absorbed the        medium   Not changed: the routed repair holds every SRAM  Listed as a weakness
+    typical-only view's error.                                     input to the same 12 ps, on a view derated 10%
+27  Setup fell 9.6 ps in the flow; new hops load QN nets  medium   Wire length measured (704,010 to 704,928 um);    Run record Delay cells 2,
+    that drive logic, and the walk has no hop limit.               worst path is a reconcile adder, not a scan      sign-off ``slack``
+                                                                   hop; no hop limit set
+28  A synchronizer's first stage may now drive a longer   low      Not changed; chain ends kept as before           Listed as a weakness
+    hop.
+29  The next leaf is chosen by distance, not by the       low      Not changed; 139 scan cells remain               Listed as a weakness
+    deepest shared branch of the tree.
+30  The specification still described the old order and   low      Specification, Scan and Clock tree, updated      This document
+    margins.
+=== ===================================================== ======== ================================================ ==============================

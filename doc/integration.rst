@@ -57,6 +57,8 @@ File                                Contents
                                     the run read them, resolved to numbers
 ``pin_order.txt``                   every port with its edge, layer, position
                                     and order along the edge
+``scan_chains.txt``                 each scan chain's flops in order from
+                                    ``scan_in`` to ``scan_out``
 ``reports/signoff_excerpt.txt``     port budgets, clock arrival and IR drop
                                     from the run's report
 ``reports/timing/MODE/CORNER/``     worst setup and hold paths of each mode at
@@ -345,6 +347,7 @@ Test
 Scan test uses ``test_mode`` = 1, which opens the clock gates and holds the
 reset synchronizers released. There are 17 chains from ``scan_in[i]`` to
 ``scan_out[i]``, chains 0 to 15 on ``clk`` and chain 16 on ``cfg_clk``. Each
-stage inverts, and the chain lengths and order are written by the layout flow.
+stage inverts, and the chain lengths and order of the final netlist are in
+``scan_chains.txt`` in each views folder.
 Shift is timed at 10 ns on both clocks, with 40% of the period outside the
 block on the scan ports.

@@ -212,8 +212,13 @@ Scan
 
 There are 17 chains: 16 on ``clk`` and one on ``cfg_clk``, so that no chain
 crosses clocks. The flops are swapped to scan flops after the floorplan and
-stitched by location after the first global placement. No chain ends on the
-first stage of a synchronizer.
+stitched by location after the first global placement. Once the clock tree is
+built, each chain is stitched again with the same flops, the same first and
+last flop and the same length: a nearest-neighbour walk finishes the flops of
+one clock leaf before it moves to the nearest flop of another, so that a hop
+between flops sees the skew between two leaves only where the walk changes
+leaf. No chain ends on the first stage of a synchronizer. The chain order of
+the final netlist is the second one, and it is the one handed over.
 
 Timing budgets
 ==============
@@ -320,10 +325,13 @@ leaf buffer of its own, because two SRAM clock pins of 25 fF each on a shared
 leaf stretched the tree to 398 ps. The SRAM clock pins stay on the register
 tree with no early clock, and hold into the SRAM inputs is met with the kit's
 delay cells. The tree is aimed at 30 ps of skew, half the limit, to leave room
-for routing. Hold is repaired to a 12 ps margin at global route and again on
-the extracted wires after detailed routing, because the global-route estimate
-reads the tree's launch branches late and left scan hops 3 to 8 ps short once
-routed.
+for routing. Hold is repaired to the requirement alone at global route, and
+to a 12 ps margin on the extracted wires after detailed routing, which read
+within about 1 ps of sign-off. The global-route estimate reads the tree's
+launch branches late and left scan hops 3 to 8 ps short once routed, so a
+margin on it cannot stand for the routed one, and the clock tree stage, on
+placement estimates, repairs no hold. The layout stops when hold on the
+extracted wires at FF is under 11 ps.
 
 Power grid
 ----------

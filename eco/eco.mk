@@ -120,7 +120,7 @@ eco-signoff: eco
 .PHONY: views-eco views-compare-eco
 
 eco_view_sdc     = $(ECO_SDC) $(FUNC_SDC) $(SHIFT_SDC)
-eco_view_layout  = $(addprefix $(ECO_DIR)/,eco_final.odb final.def final.gds final.v)
+eco_view_layout  = $(addprefix $(ECO_DIR)/,eco_final.odb final.def final.gds final.v) $(FLOW_DIR)/scan_chains_final.txt
 
 views: views-eco
 views-eco: $(VIEW_DIR)/eco/README.txt

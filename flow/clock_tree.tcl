@@ -4,6 +4,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 
 set stage_start [clock milliseconds]
 load_stage 3_place
@@ -177,6 +178,13 @@ set_dont_use [concat $clock_buffers $clock_root_buffer $sram_clock_buffer]
 puts "4_cts: [dict size $sram_pins] SRAMs on leaf buffers of their own ($sram_clock_buffer)"
 
 # ==============================================================================
+# Scan chains by clock leaf
+# ==============================================================================
+
+scan_order_by_leaf [file join $flow_dir scan_chains.txt] [file join $flow_dir scan_chains_final.txt]
+detailed_placement
+
+# ==============================================================================
 # Constraints behind the tree
 # ==============================================================================
 
@@ -198,8 +206,8 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 
+# Hold waits for the global route (settings.tcl).
 repair_timing -setup -setup_margin $setup_margin
-repair_hold
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement

@@ -129,9 +129,12 @@ proc free_test_ports {} {
   }
 }
 
-proc repair_hold {} {
+proc repair_hold {{margin ""}} {
+  if {$margin eq ""} {
+    set margin $::hold_margin
+  }
   unset_dont_use $::hold_cells
-  repair_timing -hold -hold_margin $::hold_margin
+  repair_timing -hold -hold_margin $margin
   set_dont_use $::hold_cells
 }
 

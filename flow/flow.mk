@@ -289,6 +289,7 @@ define hand_off
 	@cp $(2)/final.v $(VIEW_DIR)/$(1).new/$(TOP).v
 	@cp $(4)/parasitics/$(call view_upper,$(firstword $(view_corners))).spef $(VIEW_DIR)/$(1).new/$(TOP).spef
 	@$(PYTHON) scripts/pin_order.py $(2)/final.def $(VIEW_DIR)/$(1).new/pin_order.txt
+	@cp $(FLOW_DIR)/scan_chains_final.txt $(VIEW_DIR)/$(1).new/scan_chains.txt
 	$(call resolve_views,$(VIEW_DIR)/$(1).new,$(1),$(3),$(4))
 	$(call compare_views,$(VIEW_DIR)/$(1).new,$(1))
 	@$(PYTHON) scripts/hand_off.py --signoff $(4) --config signoff/$(1).toml \
@@ -299,7 +300,7 @@ define hand_off
 endef
 
 base_view_sdc     = $(FLOW_SDC) $(SHIFT_SDC)
-base_view_layout  = $(addprefix $(FLOW_DIR)/,7_finish.odb final.def final.gds final.v)
+base_view_layout  = $(addprefix $(FLOW_DIR)/,7_finish.odb final.def final.gds final.v scan_chains_final.txt)
 
 $(FLOW_DIR)/views.sha: FORCE
 	$(call view_inputs,$(FLOW_SIGNOFF_DIR),$(base_view_layout) $(base_view_sdc) signoff/base.toml)

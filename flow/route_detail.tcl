@@ -58,4 +58,12 @@ run_hook route_detail_end
 save_stage 6_route_detail
 
 report_extracted_timing 6_route_detail
+
+# Hold is repaired on the global route to the requirement alone, so the
+# routed repair is what holds the margin. An end that it missed stops the
+# layout here.
+set hold [worst_slack -min -corner ff]
+if {$hold < $route_hold_floor} {
+  error [format "hold slack %.1f ps at ff is below %.1f ps on the extracted wires" $hold $route_hold_floor]
+}
 puts "6_route_detail: [expr {([clock milliseconds] - $stage_start) / 1000}] s"

@@ -34,7 +34,7 @@ report_stage 5_route_global_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_hold
+repair_hold $hold_margin_route
 detailed_placement
 global_route -end_incremental
 

@@ -374,3 +374,167 @@ proc scan_stitch_chains {chain_file} {
     puts "scan: chain $index on $clock, [llength $order] flops"
   }
 }
+
+# ==============================================================================
+# Order by clock leaf
+# ==============================================================================
+
+# Once the tree is built, each chain is stitched again so that the flops of
+# one clock leaf follow each other. A hop inside a leaf sees only that leaf's
+# skew. Leaves follow one another in the order of the mean position of their
+# flops in the placed chain, and the flops of a leaf keep that order, so the
+# chain stays where it was. Every chain keeps its flops and its last flop.
+# The chain's first scan input keeps its net, which may come from a port
+# buffer, and its last flop keeps its scan output. Nets that fed a scan input
+# alone and feed nothing now are removed with their buffers.
+proc restitch_chain {old_order new_order} {
+  set old_nets {}
+  foreach inst $old_order {
+    lappend old_nets [[$inst findITerm SI] getNet]
+  }
+  set previous [lindex $old_nets 0]
+  foreach inst $new_order {
+    set iterm [$inst findITerm SI]
+    if {[$iterm getNet] ne $previous} {
+      $iterm disconnect
+      $iterm connect $previous
+    }
+    set previous [output_net $inst QN]
+  }
+  foreach net [lsort -unique $old_nets] {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+      remove_dead_net $net
+    }
+  }
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Nearest neighbour walk from the chain's first flop: the nearest flop left on
+# the same leaf, and once that leaf is done, the nearest flop left on any.
+proc leaf_walk {first leaves} {
+  set left [dict create]
+  set leaf_of [dict create]
+  dict for {leaf insts} $leaves {
+    foreach inst $insts {
+      dict set left $inst [inst_centre $inst]
+      dict set leaf_of $inst $leaf
+    }
+  }
+  set walk {}
+  set current $first
+  lassign [dict get $left $current] x y
+  while {1} {
+    lappend walk $current
+    set leaf [dict get $leaf_of $current]
+    dict unset left $current
+    dict set leaves $leaf [lsearch -all -inline -not -exact [dict get $leaves $leaf] $current]
+    if {[dict size $left] == 0} {
+      break
+    }
+    set pool [dict get $leaves $leaf]
+    if {[llength $pool] == 0} {
+      set pool [dict keys $left]
+    }
+    set best ""
+    set best_distance 0
+    foreach inst $pool {
+      lassign [dict get $left $inst] u v
+      set distance [expr {abs($u - $x) + abs($v - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    set current $best
+    lassign [dict get $left $current] x y
+  }
+  return $walk
+}
+
+proc scan_order_by_leaf {chain_in chain_out} {
+  set block [ord::get_db_block]
+  set by_name [dict create]
+  foreach inst [$block getInsts] {
+    dict set by_name [string map {\\ {}} [$inst getName]] $inst
+  }
+  set heads {}
+  set orders [dict create]
+  set channel [open $chain_in r]
+  while {[gets $channel line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    switch -- [lindex $line 0] {
+      chain {
+        lappend heads $line
+      }
+      flop {
+        lassign $line - index position name
+        if {![dict exists $by_name $name]} {
+          error "scan chain $index: no instance $name"
+        }
+        dict lappend orders $index [dict get $by_name $name]
+      }
+      default {
+        error "$chain_in: unreadable line: $line"
+      }
+    }
+  }
+  close $channel
+
+  set stitched {}
+  set before 0
+  set after 0
+  foreach head $heads {
+    lassign $head - index clock length
+    set order [dict get $orders $index]
+    if {[llength $order] != $length} {
+      error "scan chain $index lists [llength $order] flops, not $length"
+    }
+    set tail [lindex $order end]
+    set leaves [dict create]
+    set previous ""
+    foreach inst [lrange $order 0 end-1] {
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      if {$previous ne "" && $leaf ne $previous} {
+        incr before
+      }
+      set previous $leaf
+      dict lappend leaves $leaf $inst
+    }
+    set reordered [leaf_walk [lindex $order 0] $leaves]
+    incr after [expr {[dict size $leaves] - 1}]
+    lappend reordered $tail
+    restitch_chain $order $reordered
+    lappend stitched [list $index $clock $reordered]
+  }
+
+  set channel [open $chain_out w]
+  puts $channel "# chain index clock length parity scan_in scan_out"
+  puts $channel "# flop chain position instance"
+  foreach chain $stitched {
+    lassign $chain index clock order
+    set length [llength $order]
+    puts $channel "chain $index $clock $length [expr {$length % 2}] scan_in\[$index\] scan_out\[$index\]"
+  }
+  foreach chain $stitched {
+    lassign $chain index clock order
+    set position 0
+    foreach inst $order {
+      puts $channel "flop $index $position [string map {\\ {}} [$inst getName]]"
+      incr position
+    }
+  }
+  close $channel
+  puts "scan: hops between clock leaves from $before to $after"
+}

@@ -120,11 +120,17 @@ set clock_trunk_layers    {M6 M7}
 # Timing repair
 # ==============================================================================
 
-# In ps. Hold is repaired to its margin on the global route and again on the
-# extracted wires after detailed routing, because the estimate read the clock
-# tree's launch branches late and left scan hops 8 ps short once routed.
+# In ps. Hold is repaired once on the global route, to the requirement alone,
+# and to the margin on the extracted wires after detailed routing, which read
+# within 1 ps of sign-off. The estimate put some scan hops 8 ps above their
+# extracted slack, so its margin could not stand for the routed one, and on
+# most ends it only padded what the extracted wires did not need. With the
+# clock tree stage repairing to 12 ps as well, the two estimates took 5,350
+# cells and the routed repair 13; with one repair on the global route to 0 ps
+# it took 3,669 and the routed repair 57 (runs/holdcells_2.rst).
 set setup_margin          15
 set hold_margin           12
+set hold_margin_route     0
 set static_test_ports     {scan_en test_mode}
 
 # Hold into the SRAMs needs about 50 ps on each of their 1,680 inputs. The
@@ -150,6 +156,10 @@ set route_use_max         0.80
 set route_adjustment      0.20
 set route_adjustment_m6   0.10
 set route_setup_floor     -19.0
+
+# The routed layout hands over only with the hold margin less the 1 ps by
+# which its extraction may read above sign-off.
+set route_hold_floor      11.0
 
 # ==============================================================================
 # Finish

@@ -291,6 +291,7 @@ def view_files(top, modes, corners):
         (f"{top}.v", "final netlist with the scan chains"),
         (f"{top}.spef", "parasitics that the run extracted, one set of RC rules for every corner"),
         ("pin_order.txt", "every port with its edge, layer, position and order"),
+        ("scan_chains.txt", "each scan chain's flops from scan_in to scan_out, as stitched by clock leaf"),
     ]
     for name, sdc_files in modes:
         files += [(path, f"constraints of mode {name}, as the flow reads them") for path in sdc_files]
