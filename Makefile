@@ -203,6 +203,12 @@ final_checks = CHECK_NETLIST=$(1)/final.v XCHECK_NETLIST=$(1)/final.v CHECK_CHAI
 # options to both runs (--release for the release bars).
 SIGNOFF_FLAGS ?=
 
+# Delay cells of each final netlist: at most half of release 1.0's 2,444
+# between registers (register D, scan SI, other logic), and no more than its
+# 2,981 on SRAM inputs
+DELAY_CELLS_MAX_REGISTERS := 1222
+DELAY_CELLS_MAX_SRAM      := 2981
+
 # A failed run stops nothing that follows it, so that every report and view
 # is there to read, and the target fails at the end.
 SIGNOFF_FAILED := build/signoff/failed.txt

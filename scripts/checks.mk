@@ -216,6 +216,7 @@ DELAY_CELLS_DIR              := $(CHECK_DIR)/delay_cells
 DELAY_CELLS_NETLISTS         ?= build/flow/final.v build/eco/final.v
 DELAY_CELLS_MAX_TOTAL        ?=
 DELAY_CELLS_MAX_SRAM         ?=
+DELAY_CELLS_MAX_REGISTERS    ?=
 DELAY_CELLS_MAX_SRAM_DATA    ?=
 DELAY_CELLS_MAX_SRAM_CONTROL ?=
 DELAY_CELLS_MAX_REG          ?=
@@ -224,6 +225,7 @@ DELAY_CELLS_MAX_OTHER        ?=
 
 delay_cell_limits = $(if $(DELAY_CELLS_MAX_TOTAL),--max-total $(DELAY_CELLS_MAX_TOTAL)) \
                     $(if $(DELAY_CELLS_MAX_SRAM),--max-sram $(DELAY_CELLS_MAX_SRAM)) \
+                    $(if $(DELAY_CELLS_MAX_REGISTERS),--max-registers $(DELAY_CELLS_MAX_REGISTERS)) \
                     $(if $(DELAY_CELLS_MAX_SRAM_DATA),--max-sram-data $(DELAY_CELLS_MAX_SRAM_DATA)) \
                     $(if $(DELAY_CELLS_MAX_SRAM_CONTROL),--max-sram-control $(DELAY_CELLS_MAX_SRAM_CONTROL)) \
                     $(if $(DELAY_CELLS_MAX_REG),--max-reg $(DELAY_CELLS_MAX_REG)) \

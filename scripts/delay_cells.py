@@ -361,6 +361,7 @@ def main():
     parser.add_argument("--report", help="file for the result table")
     parser.add_argument("--max-total", type=int)
     parser.add_argument("--max-sram", type=int, help="SRAM write data, address and enables together")
+    parser.add_argument("--max-registers", type=int, help="register D, scan SI and other logic together")
     for key, title, option in GROUPS:
         parser.add_argument(f"--max-{option}", type=int, dest=f"max_{key}")
     args = parser.parse_args()
@@ -407,10 +408,11 @@ def main():
     figures = {key: sum(counts[key].values()) for key, title, option in GROUPS}
     figures["total"] = total
     figures["sram"] = figures["sram_data"] + figures["sram_control"]
+    figures["registers"] = total - figures["sram"]
     titles = {key: title for key, title, option in GROUPS}
-    titles.update(total="all delay cells", sram="SRAM inputs")
+    titles.update(total="all delay cells", sram="SRAM inputs", registers="register D, scan SI and other logic")
     faults = []
-    for key in ["total", "sram"] + [key for key, title, option in GROUPS]:
+    for key in ["total", "sram", "registers"] + [key for key, title, option in GROUPS]:
         limit = getattr(args, f"max_{key}")
         if limit is not None and figures[key] > limit:
             faults.append(f"{titles[key]}: {figures[key]} above the limit of {limit}")
