@@ -40,6 +40,16 @@ figure = "eco_cells_changed"
 value  = "cells_added + cells_moved"
 max    = 1500
 
+# Cell area and power below release 1.0's late figures (10,870.2 um2 and
+# 88.47 mW), with the same workload
+[[goal]]
+figure = "cell_area_um2"
+max    = 10870
+
+[[goal]]
+figure = "power_mw"
+max    = 88.4
+
 # ==============================================================================
 # Port budgets
 # ==============================================================================
