@@ -37,9 +37,18 @@ release-1   GDS, both        +71.7   0      +11.1  -        0     10,871     ``r
 views-1     views, both      -       -      -      -        -     -          ``views_1.rst``
 holdcells-1 release-1 timed  +71.7   0      +11.1  -        -     -          ``holdcells_1.rst``
 release-2   GDS, both        +71.7   0      +11.1  -        0     10,871     ``release_2.rst``
+hold-e0     GDS (trial)      +65.8   0      +12.1  4        0     -          ``holdcells_2.rst``
+hold-e1     GDS (trial)      +65.6   0      +12.2  3        0     -          ``holdcells_2.rst``
+hold-e2     GDS (trial)      +66.5   0      +12.1  1        0     -          ``holdcells_2.rst``
+hold-e3     GDS (trial)      +66.4   0      +12.0  6        0     -          ``holdcells_2.rst``
+hold-e4     GDS (trial)      +47.6   0      +12.3  20       0     -          ``holdcells_2.rst``
+hold-e5     GDS (trial)      +53.8   0      +12.1  7        0     -          ``holdcells_2.rst``
+hold-e6     GDS (trial)      +56.3   0      +12.2  6        0     -          ``holdcells_2.rst``
+hold-e7     GDS (trial)      +56.2   0      +12.2  9        0     -          ``holdcells_2.rst``
 =========== ================ ======= ====== ====== ======== ===== ========== ====================
 
 A dash means that the run stopped on another fault before that figure was
 judged, as its record says. Area is the standard-cell area without the SRAMs
 (5,618 um2 by their LEF outline). Synthesis slacks use ideal clocks and wire estimates by fan-out.
 Placement slacks use ideal clocks and wires estimated from placement.
+The hold-e rows give the flow's own timing on the extracted wires.
