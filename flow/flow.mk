@@ -171,9 +171,11 @@ SHIFT_SDC        ?= constraints/shift.sdc
 
 # A timing view may promise at most VIEW_OPTIMISM ps more slack at a port than
 # flat timing gives, a quarter of the 8 ps hold uncertainty, and may fall at
-# most VIEW_PESSIMISM ps short, about 1% of the clk period.
+# most VIEW_PESSIMISM ps short, about 1% of the clk period. The configuration
+# ports run on cfg_clk, so theirs is 1% of its 4 ns period.
 VIEW_OPTIMISM    ?= 2
 VIEW_PESSIMISM   ?= 10
+VIEW_PESSIMISM_CFG ?= 40
 view_corners      = ss tt ff
 view_scripts      = flow/views.tcl flow/resolve_sdc.tcl flow/port_slacks.tcl flow/view_bounds.tcl $(flow_scripts) \
                     scripts/pin_order.py scripts/hand_off.py scripts/port_slacks.py
@@ -193,7 +195,7 @@ views-base: $(VIEW_DIR)/base/README.txt
 define view_inputs
 	@test -s $(1)/report.json || { echo "views: no sign-off run in $(1)"; exit 1; }
 	$(call stamp,$(1)/report.json $(wildcard $(1)/parasitics/*.spef $(1)/timing/*/*/effective.sdc) \
-	  $(2) $(view_scripts) $(view_kit),$(VIEW_DIR) $(view_corners) $(VIEW_OPTIMISM) $(VIEW_PESSIMISM))
+	  $(2) $(view_scripts) $(view_kit),$(VIEW_DIR) $(view_corners) $(VIEW_OPTIMISM) $(VIEW_PESSIMISM) $(VIEW_PESSIMISM_CFG))
 endef
 
 # $(call timer,SCRIPT,LOG): one timer session, with LOG.log and LOG.stderr
@@ -256,7 +258,7 @@ define compare_views
 	    $(call timer,flow/port_slacks.tcl,$$log); \
 	  cases="$$cases --case $$corner $(1)/reports/ports/$${mode}_$$corner.tsv $(1)/reports/ports/view_$$corner.tsv"; \
 	done; \
-	$(PYTHON) scripts/port_slacks.py views --revision $(2) --optimism $(VIEW_OPTIMISM) --pessimism $(VIEW_PESSIMISM) $$cases \
+	$(PYTHON) scripts/port_slacks.py views --revision $(2) --optimism $(VIEW_OPTIMISM) --pessimism $(VIEW_PESSIMISM) --pessimism-group cfg=$(VIEW_PESSIMISM_CFG) $$cases \
 	  --report $(1)/reports/views_compare.txt > $(VIEW_DIR)/logs/$(2)/views_compare.log \
 	  || { cat $(VIEW_DIR)/logs/$(2)/views_compare.log; exit 1; }; \
 	tail -n 1 $(1)/reports/views_compare.txt
@@ -343,7 +345,7 @@ views-cases:
 	    PORT_WRAPPER=$$work/view.v PORT_VIEW_BOUNDS=flow/view_bounds.tcl PORT_TABLE=$$work/view.tsv \
 	    PORT_SDC=$(VIEW_DIR)/base/constraints/resolved/$${mode}_$$corner.sdc \
 	    $(call timer,flow/port_slacks.tcl,$$work/view) && \
-	  $(PYTHON) scripts/port_slacks.py views --revision base --optimism $(VIEW_OPTIMISM) --pessimism $(VIEW_PESSIMISM) \
+	  $(PYTHON) scripts/port_slacks.py views --revision base --optimism $(VIEW_OPTIMISM) --pessimism $(VIEW_PESSIMISM) --pessimism-group cfg=$(VIEW_PESSIMISM_CFG) \
 	    --report $$work/views_compare.txt --case $$corner $(VIEW_DIR)/base/reports/ports/$${mode}_$$corner.tsv $$work/view.tsv)
 
 # ==============================================================================
