@@ -7,7 +7,7 @@ Andernach-TPL runs
 Each run that decided something has a record in this folder. The table lists
 every run of the base revision and of the late change. The sign-off runs are
 recorded in ``signoff_base.rst`` and ``signoff_eco.rst``, and the release runs
-of both in ``release_1.rst`` and ``release_2.rst``. Slacks are at SS in ps, hold at FF, and overflow
+of both in ``release_1.rst``, ``release_2.rst`` and ``release_3.rst``. Slacks are at SS in ps, hold at FF, and overflow
 is the global router's count of gcell edges over their reserve.
 
 Run table
@@ -45,6 +45,7 @@ hold-e4     GDS (trial)      +47.6   0      +12.3  20       0     -          ``h
 hold-e5     GDS (trial)      +53.8   0      +12.1  7        0     -          ``holdcells_2.rst``
 hold-e6     GDS (trial)      +56.3   0      +12.2  6        0     -          ``holdcells_2.rst``
 hold-e7     GDS (trial)      +56.2   0      +12.2  9        0     -          ``holdcells_2.rst``
+release-3   GDS, both        +63.3   0      +11.0  -        0     10,761     ``release_3.rst``
 =========== ================ ======= ====== ====== ======== ===== ========== ====================
 
 A dash means that the run stopped on another fault before that figure was

@@ -106,8 +106,9 @@ Hold at FF                        +12.1 ps               +12.2 ps
 ``make delay-cells`` holds both limits on both final netlists in
 ``make signoff`` (``DELAY_CELLS_MAX_REGISTERS``, ``DELAY_CELLS_MAX_SRAM``);
 it failed release 1.0's netlist (2,444 above 1,222) and the committed case
-``over_registers.v``. Sign-off's figures of the kept layout are in the run
-record Release 1.2.
+``over_registers.v``. In the release run of version 1.2 sign-off read, in the base and the late
+revision, setup +63.3 and +63.4 ps, hold +11.0 and +9.8 ps, cell area
+10,761 um2 in both, and power 86.77 and 88.35 mW (run record Release 1.2).
 
 Not checked
 ===========
