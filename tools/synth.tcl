@@ -25,6 +25,13 @@ foreach lef $env(SYNTH_LEFS) {
 # for SDFH after the floorplan.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
+# A build may bar more cells. The speed grade bars the full-adder cells, whose
+# ripple carry chains bind its reconcile adds, so that their carries are built
+# as a parallel-prefix network of plain gates.
+if {[info exists env(SYNTH_DONT_USE)] && $env(SYNTH_DONT_USE) ne ""} {
+    set_dont_use $env(SYNTH_DONT_USE)
+}
+
 # ==============================================================================
 # Design
 # ==============================================================================
@@ -41,6 +48,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# A speed grade's constraints read the base's from the folder above theirs,
+# and an SDC file may read only below DESIGN_HOME besides its own folder.
+set env(DESIGN_HOME) [pwd]
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
 # The clock gates and reset synchronizers are placed by hand in the RTL.
