@@ -4,17 +4,46 @@
 # ==============================================================================
 
 TOP       := andernach_tpl
-DESIGN    ?= design.json
 THREADS   ?= 8
 
-SIGNOFF        := signoff
+# ==============================================================================
+# Builds
+# ==============================================================================
+
+# The base revision builds in build/. A speed grade builds the same RTL at its
+# own clock in a folder of its own, with make GRADE=NAME and any target below.
+GRADE  ?=
+GRADES := grade56
+BUILD  := build$(if $(GRADE),/$(GRADE))
+
+ifneq ($(filter-out $(GRADES),$(GRADE)),)
+$(error GRADE=$(GRADE) is none of $(GRADES))
+endif
+
+ifeq ($(GRADE),)
+DESIGN         ?= design.json
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+FUNC_SDC       := constraints/func.sdc
+FUNC_SDC_FILES := $(FUNC_SDC)
+else
+DESIGN         ?= design_$(GRADE).json
+SIGNOFF_CONFIG := signoff/$(TOP)_$(GRADE).toml
+FUNC_SDC       := constraints/$(GRADE)/func.sdc
+FUNC_SDC_FILES := $(FUNC_SDC) constraints/func.sdc
+FLOW_SETTINGS  := flow/$(GRADE).tcl
+FLOW_PICTURE   := runs/$(TOP)_$(GRADE)_placed.png
+FLOW_ROUTED_PICTURE := runs/$(TOP)_$(GRADE)_routed.png
+FLOW_SIGNOFF_DIR := build/signoff/$(TOP)_$(GRADE)
+VIEW_REVISION  := $(GRADE)
+endif
 
-FUNC_SDC := constraints/func.sdc
+SIGNOFF  := signoff
 
-SYNTH_DIR     := build/synth
+SYNTH_DIR     := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-EQUIV_DIR     := build/equiv
+EQUIV_DIR     := $(BUILD)/equiv
+FLOW_DIR      := $(BUILD)/flow
+CHECK_DIR     := $(BUILD)/checks
 
 .DEFAULT_GOAL := synth
 
@@ -41,7 +70,8 @@ CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
 
 SRAM_VIEW := $(LIB_DIR)/fakeregfile_64x64.lib
 SRAM_LEF  := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
-SRAM_LIB  := $(SYNTH_DIR)/fakeregfile_64x64.lib
+SRAM_DIR  := build/synth
+SRAM_LIB  := $(SRAM_DIR)/fakeregfile_64x64.lib
 
 # ==============================================================================
 # Design files
@@ -54,7 +84,9 @@ RTL_INCLUDES := $(call design_list,inc)
 include tools/tools.mk
 -include flow/flow.mk
 include scripts/checks.mk
+ifeq ($(GRADE),)
 -include eco/eco.mk
+endif
 
 # ==============================================================================
 # Content stamps
@@ -70,7 +102,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-$(shell mkdir -p $(SYNTH_DIR) $(EQUIV_DIR))
+$(shell mkdir -p $(SRAM_DIR) $(SYNTH_DIR) $(EQUIV_DIR))
 
 .PHONY: FORCE
 FORCE:
@@ -84,18 +116,18 @@ FORCE:
 # figure for each instance.
 ZERO_POWER := scripts/zero_power.py
 
-$(SYNTH_DIR)/sram_lib.sha: FORCE
+$(SRAM_DIR)/sram_lib.sha: FORCE
 	$(call stamp,$(SRAM_VIEW) $(ZERO_POWER),)
 
-$(SRAM_LIB): $(SYNTH_DIR)/sram_lib.sha
+$(SRAM_LIB): $(SRAM_DIR)/sram_lib.sha
 	python3 $(ZERO_POWER) $(SRAM_VIEW) $@.tmp
 	mv -f $@.tmp $@
 
 # A copy with one power table left as the kit has it must fail the check.
 sram-lib-cases: $(SRAM_LIB)
 	@awk '/rise_power *\(/ { table = 1 } table && !done && /values *\(/ { done = sub(/"0, 0"/, "\"0, 0.5\"") } { print }' \
-	  $(SRAM_LIB) > $(SYNTH_DIR)/sram_one_table.lib
-	@if python3 $(ZERO_POWER) --check $(SYNTH_DIR)/sram_one_table.lib; then \
+	  $(SRAM_LIB) > $(SRAM_DIR)/sram_one_table.lib
+	@if python3 $(ZERO_POWER) --check $(SRAM_DIR)/sram_one_table.lib; then \
 	  echo "sram-lib-cases: a copy with a non-zero power table passed"; exit 1; \
 	else echo "sram-lib-cases: the copy with a non-zero power table failed, as it must"; fi
 
@@ -106,7 +138,7 @@ sram-lib: $(SRAM_LIB)
 # Synthesis
 # ==============================================================================
 
-SYNTH_INPUTS = $(DESIGN) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SRAM_LIB)
+SYNTH_INPUTS = $(DESIGN) $(RTL_FILES) $(FUNC_SDC_FILES) tools/synth.tcl $(SRAM_LIB)
 
 $(SYNTH_DIR)/inputs.sha: $(SRAM_LIB) FORCE
 	@test -n "$(RTL_FILES)" || { echo "$(DESIGN) lists no RTL files"; exit 1; }
@@ -158,7 +190,7 @@ EARLY_INPUT = $(or $(PLACED_DEF),$(SYNTH_NETLIST))
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/bench --only $(BENCH_CHECKS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/bench$(if $(GRADE),-$(GRADE)) --only $(BENCH_CHECKS)
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
@@ -183,44 +215,80 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-cases
 	$(MAKE) scan-shift xcheck vt-share
-	$(MAKE) scan-shift-cases xcheck-cases vt-share-cases pin-order-cases delay-cells-cases
+	$(MAKE) scan-shift-cases xcheck-cases vt-share-cases pin-order-cases delay-cells-cases lef-compare-cases
+	$(foreach grade,$(GRADES),$(SIGNOFF) validate signoff/$(TOP)_$(grade).toml &&) true
 
 # ==============================================================================
-# Sign-off of both revisions
+# Sign-off of the revisions and the speed grade
 # ==============================================================================
 
-# The project's own checks on a revision's final layout, with the parasitics
-# that sign-off extracted from it. The chains are those that the clock tree
-# stage stitched again by clock leaf, which the late change keeps.
-# $(call final_checks,LAYOUT_DIR,REVISION)
-final_checks = CHECK_NETLIST=$(1)/final.v XCHECK_NETLIST=$(1)/final.v CHECK_CHAINS=build/flow/scan_chains_final.txt \
+# The project's own checks on a final layout, with the parasitics that
+# sign-off extracted from it. The chains are those that the clock tree stage
+# stitched again by clock leaf, which the late change keeps.
+# $(call final_checks,LAYOUT_DIR,SIGNOFF_DIR)
+final_checks = CHECK_NETLIST=$(1)/final.v XCHECK_NETLIST=$(1)/final.v CHECK_CHAINS=$(FLOW_DIR)/scan_chains_final.txt \
                CLOCK_TREE_DEF=$(1)/final.def VT_SHARE_DESIGN=$(1)/final.def \
-               CLOCK_TREE_SPEF=build/signoff/$(TOP)-$(2)/parasitics/SS.spef
+               CLOCK_TREE_SPEF=$(2)/parasitics/SS.spef
 
-# Every level from the netlist to GDS, the base and then the late change,
-# each followed by the sign-off command and the project's own checks, and
-# then the views of both, which hold each run's reports. SIGNOFF_FLAGS passes
-# options to both runs (--release for the release bars).
+# Every level from the netlist to GDS, the base, the late change and the
+# speed grade, each followed by the sign-off command and the project's own
+# checks, and then the views of each, which hold each run's reports.
+# SIGNOFF_FLAGS passes options to every run (--release for the release bars).
 SIGNOFF_FLAGS ?=
 
-# Delay cells of each final netlist: at most half of release 1.0's 2,444
-# between registers (register D, scan SI, other logic), and no more than its
-# 2,981 on SRAM inputs
-DELAY_CELLS_MAX_REGISTERS := 1222
-DELAY_CELLS_MAX_SRAM      := 2981
+# Delay cells of each revision's final netlist: at most half of release 1.0's
+# 2,444 between registers (register D, scan SI, other logic), and no more than
+# its 2,981 on SRAM inputs. The speed grade's are counted without a limit.
+DELAY_CELLS_MAX_REGISTERS := $(if $(GRADE),,1222)
+DELAY_CELLS_MAX_SRAM      := $(if $(GRADE),,2981)
 
 # A failed run stops nothing that follows it, so that every report and view
 # is there to read, and the target fails at the end.
 SIGNOFF_FAILED := build/signoff/failed.txt
 
-.PHONY: signoff
+.PHONY: signoff signoff-grade equiv-final
+
+ifeq ($(GRADE),)
 signoff: layout
 	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || echo base >> $(SIGNOFF_FAILED)
-	$(MAKE) checks $(call final_checks,build/flow,base)
+	$(MAKE) checks $(call final_checks,build/flow,build/signoff/$(TOP)-base)
 	$(MAKE) eco eco-equiv eco-check eco-check-cases
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) -D revision=eco $(SIGNOFF_FLAGS) || echo eco >> $(SIGNOFF_FAILED)
-	$(MAKE) checks $(call final_checks,build/eco,eco)
+	$(MAKE) checks $(call final_checks,build/eco,build/signoff/$(TOP)-eco)
 	$(MAKE) views views-cases
 	$(MAKE) delay-cells
+	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) signoff-grade || echo $(grade) >> $(SIGNOFF_FAILED);)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "sign-off failed: $$(cat $(SIGNOFF_FAILED))"; exit 1; fi
+else
+signoff: signoff-grade
+endif
+
+# A speed grade from its netlist to GDS, its early check on the placed
+# design, its whole sign-off run, the proof of its final netlist against the
+# RTL, the project's checks and its views, whose abstract must equal the
+# base's. The base views must be there.
+GRADE_FAILED := $(BUILD)/signoff_failed.txt
+
+signoff-grade: layout
+	@test -n "$(GRADE)" || { echo "signoff-grade needs GRADE"; exit 1; }
+	@rm -f $(GRADE_FAILED)
+	$(MAKE) early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || echo $(GRADE) >> $(GRADE_FAILED)
+	$(MAKE) equiv-final
+	$(MAKE) checks $(call final_checks,$(FLOW_DIR),$(FLOW_SIGNOFF_DIR))
+	$(MAKE) views
+	$(MAKE) lef-compare lef-compare-cases
+	$(MAKE) delay-cells DELAY_CELLS_NETLISTS=$(FLOW_DIR)/final.v
+	@if [ -s $(GRADE_FAILED) ]; then echo "sign-off failed: $(GRADE)"; exit 1; fi
+
+# The routed netlist against the RTL, with scan_en held at 0 and the scan
+# outputs taken off both designs
+$(EQUIV_DIR)/final.sha: $(FLOW_DIR)/final.v FORCE
+	$(call stamp,$(EQUIV_RTL) $(FLOW_DIR)/final.v,$(call prove,$(EQUIV_DIR)/final,$(FLOW_DIR)/final.v,1) $(EQUIV_VERSION))
+
+$(EQUIV_DIR)/final/proved: $(EQUIV_DIR)/final.sha
+	$(call prove,$(EQUIV_DIR)/final,$(FLOW_DIR)/final.v,1)
+	touch $@
+
+equiv-final: $(EQUIV_DIR)/final/proved

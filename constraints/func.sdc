@@ -5,7 +5,10 @@
 
 source /opt/signoff/sdc.tcl
 
-set clk_period 941.17
+# A speed grade sets its own clk period before it reads this file.
+if {![info exists clk_period]} {
+  set clk_period 941.17
+}
 set cfg_period 4000.0
 
 # ==============================================================================

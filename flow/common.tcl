@@ -5,6 +5,11 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# A speed grade's settings replace some of the base's.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}
+
 proc flow_input {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "the flow needs the environment variable $name"

@@ -54,6 +54,12 @@ set core_area [expr {($cell_area + $sram_area) / $core_utilization}]
 set core_width [expr {round(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
 set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
 
+# A speed grade takes the base's core, so that its abstract places in the
+# base's stead.
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+}
+
 set sram_master_cell [$db findMaster $sram_master]
 set sram_height [dbu_to_microns [$sram_master_cell getHeight]]
 set field_height [expr {$sram_rows * $sram_height + $macro_halo + $tap_band_min_height}]

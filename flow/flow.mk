@@ -11,6 +11,8 @@ FLOW_DIR        ?= build/flow
 FLOW_THREADS    ?= $(or $(THREADS),8)
 FLOW_NETLIST    ?= $(or $(SYNTH_NETLIST),build/synth/andernach_tpl.v)
 FLOW_SDC        ?= $(or $(FUNC_SDC),constraints/func.sdc)
+FLOW_SDC_FILES  ?= $(or $(FUNC_SDC_FILES),$(FLOW_SDC))
+FLOW_SETTINGS   ?=
 FLOW_PLATFORM   ?= $(FLOW_HOME)/platforms/asap7
 FLOW_SRAM_LIB   ?= $(or $(SRAM_LIB),$(FLOW_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib)
 FLOW_HOOK_DIR   ?=
@@ -34,7 +36,7 @@ FLOW_LEFS       ?= $(or $(strip $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)), \
 FLOW_LIBS_SS    ?= $(or $(SLOW_LIBS),$(call flow_libs,SS))
 FLOW_LIBS_FF    ?= $(or $(FAST_LIBS),$(call flow_libs,FF))
 
-export FLOW_MESSAGES FLOW_DIR FLOW_THREADS FLOW_NETLIST FLOW_SDC FLOW_PLATFORM FLOW_SRAM_LIB FLOW_HOOK_DIR
+export FLOW_MESSAGES FLOW_DIR FLOW_THREADS FLOW_NETLIST FLOW_SDC FLOW_SETTINGS FLOW_PLATFORM FLOW_SRAM_LIB FLOW_HOOK_DIR
 export FLOW_LEFS FLOW_LIBS_SS FLOW_LIBS_FF
 
 # The placed, scan-stitched design for equivalence and the early sign-off
@@ -43,7 +45,7 @@ PLACED_DEF      := $(FLOW_DIR)/3_place.def
 
 $(shell mkdir -p $(FLOW_DIR)/reports)
 
-flow_scripts     = flow/common.tcl flow/settings.tcl flow/scan.tcl $(FLOW_MESSAGES)
+flow_scripts     = flow/common.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/scan.tcl $(FLOW_MESSAGES)
 flow_hooks       = $(wildcard $(addsuffix /$(1)_*.tcl,$(FLOW_HOOK_DIR)))
 flow_views       = $(FLOW_LEFS) $(FLOW_LIBS_SS) $(FLOW_LIBS_FF) $(FLOW_SRAM_LIB)
 
@@ -71,7 +73,7 @@ place: $(FLOW_DIR)/3_place.odb
 route-estimate: $(FLOW_DIR)/4_route_estimate.ok
 
 $(FLOW_DIR)/1_floorplan.sha: $(FLOW_NETLIST) $(FLOW_SRAM_LIB) FORCE
-	$(call stamp,$(FLOW_NETLIST) $(FLOW_SDC) flow/floorplan.tcl $(flow_scripts) $(flow_views),$(FLOW_THREADS))
+	$(call stamp,$(FLOW_NETLIST) $(FLOW_SDC_FILES) flow/floorplan.tcl $(flow_scripts) $(flow_views),$(FLOW_THREADS))
 
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_floorplan.sha
 	$(call flow_stage,floorplan,1_floorplan)
@@ -115,25 +117,25 @@ gds: $(FINAL_GDS)
 
 # The constraints are read again behind the tree, so they count here too.
 $(FLOW_DIR)/4_cts.sha: FORCE
-	$(call stamp,flow/clock_tree.tcl $(FLOW_SDC) $(flow_scripts),$(FLOW_THREADS))
+	$(call stamp,flow/clock_tree.tcl $(FLOW_SDC_FILES) $(flow_scripts),$(FLOW_THREADS))
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.sha $(FLOW_DIR)/3_place.odb
 	$(call flow_stage,clock_tree,4_cts)
 
 $(FLOW_DIR)/5_route_global.sha: FORCE
-	$(call stamp,flow/route_global.tcl flow/track_use.tcl $(FLOW_SDC) $(flow_scripts),$(FLOW_THREADS))
+	$(call stamp,flow/route_global.tcl flow/track_use.tcl $(FLOW_SDC_FILES) $(flow_scripts),$(FLOW_THREADS))
 
 $(FLOW_DIR)/5_route_global.odb: $(FLOW_DIR)/5_route_global.sha $(FLOW_DIR)/4_cts.odb
 	$(call flow_stage,route_global,5_route_global)
 
 $(FLOW_DIR)/6_route_detail.sha: FORCE
-	$(call stamp,flow/route_detail.tcl $(FLOW_SDC) $(flow_scripts) $(call flow_hooks,route_detail),$(FLOW_THREADS))
+	$(call stamp,flow/route_detail.tcl $(FLOW_SDC_FILES) $(flow_scripts) $(call flow_hooks,route_detail),$(FLOW_THREADS))
 
 $(FLOW_DIR)/6_route_detail.odb: $(FLOW_DIR)/6_route_detail.sha $(FLOW_DIR)/5_route_global.odb
 	$(call flow_stage,route_detail,6_route_detail)
 
 $(FLOW_DIR)/7_finish.sha: FORCE
-	$(call stamp,flow/finish.tcl $(FLOW_SDC) $(flow_scripts),$(FLOW_THREADS))
+	$(call stamp,flow/finish.tcl $(FLOW_SDC_FILES) $(flow_scripts),$(FLOW_THREADS))
 
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/7_finish.sha $(FLOW_DIR)/6_route_detail.odb
 	$(call flow_stage,finish,7_finish)
@@ -183,13 +185,15 @@ view_kit          = $(flow_views) $(FLOW_LIBS_TT)
 
 export FLOW_LIBS_TT
 
-.PHONY: views views-base views-compare views-compare-base views-cases
+.PHONY: views views-$(VIEW_REVISION) views-compare views-compare-$(VIEW_REVISION) views-cases
 
 # A revision's views are taken from its final layout and its whole sign-off
 # run, which must both be there. Neither is rebuilt here, because the views
 # come last in the sign-off of both revisions.
-views: views-base
-views-base: $(VIEW_DIR)/base/README.txt
+VIEW_REVISION ?= base
+
+views: views-$(VIEW_REVISION)
+views-$(VIEW_REVISION): $(VIEW_DIR)/$(VIEW_REVISION)/README.txt
 
 # $(call view_inputs,SIGNOFF_DIR,FILES)
 define view_inputs
@@ -301,19 +305,19 @@ define hand_off
 	@ls $(VIEW_DIR)/$(1)
 endef
 
-base_view_sdc     = $(FLOW_SDC) $(SHIFT_SDC)
+base_view_sdc     = $(FLOW_SDC_FILES) $(SHIFT_SDC)
 base_view_layout  = $(addprefix $(FLOW_DIR)/,7_finish.odb final.def final.gds final.v scan_chains_final.txt)
 
 $(FLOW_DIR)/views.sha: FORCE
-	$(call view_inputs,$(FLOW_SIGNOFF_DIR),$(base_view_layout) $(base_view_sdc) signoff/base.toml)
+	$(call view_inputs,$(FLOW_SIGNOFF_DIR),$(base_view_layout) $(base_view_sdc) signoff/$(VIEW_REVISION).toml)
 
-$(VIEW_DIR)/base/README.txt: $(FLOW_DIR)/views.sha
-	$(call hand_off,base,$(FLOW_DIR),$(FLOW_DIR)/7_finish.odb,$(FLOW_SIGNOFF_DIR),$(base_view_sdc))
+$(VIEW_DIR)/$(VIEW_REVISION)/README.txt: $(FLOW_DIR)/views.sha
+	$(call hand_off,$(VIEW_REVISION),$(FLOW_DIR),$(FLOW_DIR)/7_finish.odb,$(FLOW_SIGNOFF_DIR),$(base_view_sdc))
 
 # The views in place against flat timing again, without building them
-views-compare: views-compare-base
-views-compare-base:
-	$(call compare_views,$(VIEW_DIR)/base,base)
+views-compare: views-compare-$(VIEW_REVISION)
+views-compare-$(VIEW_REVISION):
+	$(call compare_views,$(VIEW_DIR)/$(VIEW_REVISION),$(VIEW_REVISION))
 
 # ==============================================================================
 # Checks of the views

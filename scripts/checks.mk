@@ -3,7 +3,7 @@
 # Project checks beyond the sign-off command
 # ==============================================================================
 
-CHECK_DIR      := build/checks
+CHECK_DIR      ?= build/checks
 CHECK_THREADS  ?= $(or $(THREADS),2)
 CHECK_SEED     ?= 1
 CHECK_PYTHON   ?= $(or $(PYTHON),python3)
@@ -275,3 +275,32 @@ delay-cells-cases:
 	[ $$missed -eq 0 ] && [ -n "$(DELAY_CELLS_GOOD)" ]
 	$(call run_cases,delay-cells,$(DELAY_CELLS_BAD), \
 	  $(call delay_cells,$$case) $$(sed -n 's/^.*args: //p' $$case))
+
+# ==============================================================================
+# Abstract against the base
+# ==============================================================================
+
+# A speed grade's LEF must equal the base's in outline and in every pin's
+# name, direction, layers and rectangles, so that it places in the base's
+# stead. Both views must be there; neither is built here.
+LEF_DIR       := $(CHECK_DIR)/lef_compare
+LEF_REFERENCE ?= build/views/base/andernach_tpl.lef
+LEF_GRADE     ?= $(VIEW_DIR)/$(GRADE)/andernach_tpl.lef
+LEF_CASE_BASE := tests/cases/lef-compare/block.lef
+
+# $(call lef_compare,REFERENCE,OTHER)
+lef_compare = $(CHECK_PYTHON) scripts/compare_lef.py --macro andernach_tpl $(1) $(2)
+
+.PHONY: lef-compare lef-compare-cases
+
+lef-compare:
+	@mkdir -p $(LEF_DIR)
+	@$(call lef_compare,$(LEF_REFERENCE),$(LEF_GRADE)) --report $(LEF_DIR)/result.txt
+
+# Each case is a sed script that plants one fault in a copy of a small
+# abstract, which must then fail against the unchanged one.
+lef-compare-cases:
+	@$(call lef_compare,$(LEF_CASE_BASE),$(LEF_CASE_BASE)) > /dev/null \
+	  || { echo "lef-compare cases: the unchanged abstract failed"; exit 1; }
+	$(call run_cases,lef-compare,$(wildcard tests/cases/lef-compare/*.sed), \
+	  sed -f $$case $(LEF_CASE_BASE) > $$work/changed.lef && $(call lef_compare,$(LEF_CASE_BASE),$$work/changed.lef))

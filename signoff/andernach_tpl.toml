@@ -5,95 +5,10 @@
 
 # The revision's own part holds its layout files, modes and targets:
 # signoff/base.toml, or signoff/eco.toml for the late change (-D revision=eco).
-include = ["signoff/andernach_tpl.limits.toml", "signoff/$revision.toml"]
+# signoff/shared.toml holds what the speed grade shares with both.
+include = ["signoff/andernach_tpl.limits.toml", "signoff/shared.toml", "signoff/$revision.toml"]
 name    = "andernach_tpl-$revision"
 design  = "design.json"
 
 [vars]
 revision = "base"
-
-# ==============================================================================
-# Ports
-# ==============================================================================
-
-# Every input is driven by a BUFx4, and every output drives 3 fF.
-[[timing.port]]
-name    = "*"
-driver  = "BUFx4_ASAP7_75t_R"
-load_ff = 3
-
-# Asynchronous resets, whose bound is a set_max_delay
-[[timing.port]]
-name      = "*rst_n"
-input_pct = [0, 0]
-
-# Scan chains, idle in the functional mode of either revision
-[[timing.port]]
-name       = "scan_*"
-modes      = ["func*"]
-input_pct  = [0, 40]
-output_pct = [0, 40]
-
-# Tester budget in scan shift, on every port
-[[timing.port]]
-name       = "*"
-modes      = ["shift"]
-input_pct  = [0, 40]
-output_pct = [0, 40]
-
-# ==============================================================================
-# SRAM
-# ==============================================================================
-
-# The kit's view charges 1.345 pJ on every clock edge, about four times the
-# specification's SRAM power. Every role reads a copy with its power set to
-# zero, and the limits add the specification's figure to each instance. The
-# kit's Verilog model has other ports than its LEF and Liberty.
-[[macro]]
-name  = "fakeregfile_64x64"
-lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
-lib   = { slow = "build/synth/fakeregfile_64x64.lib", typical = "build/synth/fakeregfile_64x64.lib", fast = "build/synth/fakeregfile_64x64.lib" }
-model = ["macros/fakeregfile_64x64.sv"]
-
-# ==============================================================================
-# Scan
-# ==============================================================================
-
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "the flops are swapped for scan flops after the floorplan and stitched into 17 chains after global placement"
-
-# ==============================================================================
-# Crossings
-# ==============================================================================
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "cfg_rst_n"]
-reason = "asynchronous reset pins, which clear their reset synchronizers at once and reach the other clock's synchronizer as data"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_cmd_fifo.write_gray_q", "u_cmd_fifo.read_gray_q", "u_rsp_fifo.write_gray_q", "u_rsp_fifo.read_gray_q"]
-reason = "Gray-coded FIFO pointers, one bit changing per word, through two-flop synchronizers"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_cmd_fifo.storage_q", "u_rsp_fifo.storage_q"]
-reason = "FIFO words, read only after the synchronized write pointer has passed them"
-
-# ==============================================================================
-# Structure
-# ==============================================================================
-
-[[allow]]
-what   = "constant_output"
-names  = ["cfg_out_data[24]", "cfg_out_data[28]"]
-reason = "bit 24 of a response header is reserved and bit 28 is the top bit of a status of at most 3; no register is wide enough to reach either bit in a data word"
-
-[[allow]]
-what   = "unread_input"
-names  = ["cfg_in_data[24]", "cfg_in_data[25]", "cfg_in_data[26]", "cfg_in_data[27]", "cfg_in_data[28]"]
-reason = "reserved bits of a request header, and above every writable register in a payload word"

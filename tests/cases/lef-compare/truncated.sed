@@ -1,0 +1,3 @@
+# the macro cut off before its end
+/END andernach_tpl/,$d
+# expect: ends inside a macro
