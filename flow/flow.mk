@@ -353,6 +353,31 @@ views-cases:
 	    --report $$work/views_compare.txt --case $$corner $(VIEW_DIR)/base/reports/ports/$${mode}_$$corner.tsv $$work/view.tsv)
 
 # ==============================================================================
+# Setup slack by cause group
+# ==============================================================================
+
+# Any stage database, timed as it stands and never rebuilt here. A database
+# before the clock tree is timed on ideal clocks, one with its own SPEF on
+# that. PATH_GROUPS_DIR moves the report and its log out of a layout folder
+# that must stay as it is.
+PATH_GROUPS_DB     ?= $(FLOW_DIR)/3_place.odb
+PATH_GROUPS_DIR    ?= $(FLOW_DIR)/reports
+path_groups_stage   = $(basename $(notdir $(PATH_GROUPS_DB)))
+PATH_GROUPS_REPORT ?= $(PATH_GROUPS_DIR)/$(path_groups_stage).path_groups.rpt
+PATH_GROUPS_CLOCKS ?= $(if $(filter 1_% 2_% 3_%,$(path_groups_stage)),ideal,propagated)
+PATH_GROUPS_SPEF   ?= $(wildcard $(basename $(PATH_GROUPS_DB)).spef)
+
+.PHONY: path-groups
+path-groups:
+	$(if $(value place_and_route),,$(error no place_and_route command, which tools/tools.mk defines))
+	@mkdir -p $(dir $(PATH_GROUPS_REPORT))
+	@echo "path groups: $(PATH_GROUPS_DB), $(PATH_GROUPS_CLOCKS) clocks"
+	@env PATH_GROUPS_DB=$(PATH_GROUPS_DB) PATH_GROUPS_REPORT=$(PATH_GROUPS_REPORT) \
+	  PATH_GROUPS_CLOCKS=$(PATH_GROUPS_CLOCKS) PATH_GROUPS_SPEF=$(PATH_GROUPS_SPEF) \
+	  $(call timer,flow/path_groups.tcl,$(basename $(PATH_GROUPS_REPORT)))
+	@cat $(PATH_GROUPS_REPORT)
+
+# ==============================================================================
 # Picture and checks
 # ==============================================================================
 
