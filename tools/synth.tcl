@@ -25,13 +25,6 @@ foreach lef $env(SYNTH_LEFS) {
 # for SDFH after the floorplan.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
-# A build may bar more cells. The speed grade bars the full-adder cells, whose
-# ripple carry chains bind its reconcile adds, so that their carries are built
-# as a parallel-prefix network of plain gates.
-if {[info exists env(SYNTH_DONT_USE)] && $env(SYNTH_DONT_USE) ne ""} {
-    set_dont_use $env(SYNTH_DONT_USE)
-}
-
 # ==============================================================================
 # Design
 # ==============================================================================

@@ -10,18 +10,13 @@
 SYNTH         := gatesyn
 SYNTH_VERSION  = $(shell $(SYNTH) --version)
 
-# The 56 GS/s grade bars the full-adder cells, whose ripple carry chains bound
-# its reconcile adds, so that synthesis builds their carries as a prefix
-# network of plain gates at that grade's clock.
-SYNTH_DONT_USE ?= $(if $(filter grade56,$(GRADE)),FAx1_ASAP7*)
-
 # $(call synthesize,OUT_DIR,SDC)
 # The run record makes a failed SDC command end the run, where it would else
 # only warn (SDC-002). The stage folder guides equivalence.
 synthesize = rm -rf $(1)/stages && env SYNTH_TOP='$(TOP)' SYNTH_DIR='$(1)' SYNTH_SDC='$(2)' \
                  SYNTH_THREADS='$(THREADS)' SYNTH_LIBS='$(SLOW_LIBS) $(SRAM_LIB)' \
                  SYNTH_LEFS='$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)' \
-                 SYNTH_FILES='$(RTL_FILES)' SYNTH_INCLUDES='$(RTL_INCLUDES)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+                 SYNTH_FILES='$(RTL_FILES)' SYNTH_INCLUDES='$(RTL_INCLUDES)' \
              $(SYNTH) --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 \
              || { grep -E 'ERROR|FLOW-04|SDC-' $(1)/synth.log | tail -n 20; exit 1; }
 
