@@ -145,3 +145,29 @@ No. Failing case                                          Severity Fix          
 30  The specification still described the old order and   low      Specification, Scan and Clock tree, updated      This document
     margins.
 === ===================================================== ======== ================================================ ==============================
+
+Speed grade
+===========
+
+The speed grade's part of the plan was read against the requirements by one
+reviewer who had no part in it. The table gives the three findings, what was
+done with each and the run that covers it. The run record Speed grade 1 gives
+the layouts and their figures.
+
+=== ===================================================== ======== ================================================ ==============================
+No. Failing case                                          Severity Fix                                              Covered by
+=== ===================================================== ======== ================================================ ==============================
+31  A register stage added to the shared RTL for the      high     The grade builds the frozen RTL unchanged, at    ``make equiv-final`` and
+    grade moves the latency from 10 + D to 11 + D and              its own clock, with no patch of its own          sign-off ``rtl`` on the grade;
+    SYSREF to frame start by one cycle, and voids the                                                               base and late change in the
+    late change's database and equivalence reference.                                                               release run of version 1.3
+32  At 857.14 ps the base netlist misses by 21 ps after   medium   Synthesis of the same RTL at the grade's clock.  Run record Speed grade 1,
+    routing and by 103 ps before placement repair, on              A build with the full adders barred, so that     worst paths by group before
+    the reconcile stage's 14-bit ripple adds, which                the adds got a prefix carry network, was 7 ps    and after placement repair;
+    threshold voltage and sizing only shave.                       slower on them at placement and not kept. No     sign-off ``slack``
+                                                                   SLVT beyond synthesis's own was needed
+33  The minimum reset length was carried over as 68       medium   The specification gives 16 ``cfg_clk`` cycles    ``resets``, ``reset_min`` and
+    ``clk`` cycles, which at 857.14 ps is 14.6 ``cfg_clk``         (64 ns), 75 ``clk`` cycles in the grade, and     the other bench runs at
+    cycles, short of the 16 that both FIFOs need.                  the grade's bench runs every test at its own     ``+period_ns=0.85714`` in the
+                                                                   clock                                            grade's sign-off
+=== ===================================================== ======== ================================================ ==============================

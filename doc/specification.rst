@@ -371,3 +371,35 @@ without repeaters, need about 220 ps of the 461 ps. A lane register whose
 clock arrives more than about 240 ps after the mean would miss, so the base
 layout's clock tree must keep the lane registers within that of the mean
 arrival.
+
+Speed grade
+===========
+
+The 56 GS/s speed grade, ``grade56``, is the base revision closed with
+``clk`` at 56 GS/s / 48, 1.16667 GHz (857.14 ps). It has the same RTL, pin
+plan, pin order, outline and SRAM field as the base, so that its abstract
+places in the base's stead, and the same latency of 10 cycles beyond the
+programmed delay. The late change stays on the base revision. Every other
+figure of this specification holds, and the port budgets are the same shares
+of the shorter period, as the table below gives.
+
+=================================== =============================================
+Item                                Figure
+=================================== =============================================
+``clk`` at SS, 0.63 V, 100 C        857.14 ps, setup uncertainty 28 ps, hold 8 ps
+Register to register                829 ps after uncertainty, before the derates
+Slice input delay                   42% (360 ps), 497 ps inside
+Lane output delay                   40% (343 ps), 514 ps inside
+``sysref`` input delay              45% (386 ps)
+SRAM power                          1.65 mW each, 39.6 mW for 24
+Minimum reset length                16 ``cfg_clk`` cycles (64 ns, 75 ``clk`` cycles)
+=================================== =============================================
+
+The SRAM power is the base's 1.5 mW scaled with the clock and rounded up. The
+minimum reset length is set by the configuration side, so it stays 16
+``cfg_clk`` cycles, which is 74.7 ``clk`` cycles of the grade, rounded up to
+75. The grade's testbench runs every test at its own clock ratio.
+
+The grade is synthesized from the same RTL with the base's settings at its
+own clock, at which the reconcile stage's 14-bit sums meet the period, and
+its routed netlist is proved equal to the frozen RTL.
