@@ -167,7 +167,7 @@ No. Failing case                                          Severity Fix          
     threshold voltage and sizing only shave.                       slower on them at placement and not kept. No     sign-off ``slack``
                                                                    SLVT beyond synthesis's own was needed
 33  The minimum reset length was carried over as 68       medium   The specification gives 16 ``cfg_clk`` cycles    ``resets``, ``reset_min`` and
-    ``clk`` cycles, which at 857.14 ps is 14.6 ``cfg_clk``         (64 ns), 75 ``clk`` cycles in the grade, and     the other bench runs at
-    cycles, short of the 16 that both FIFOs need.                  the grade's bench runs every test at its own     ``+period_ns=0.85714`` in the
-                                                                   clock                                            grade's sign-off
+    ``clk`` cycles, which at 857.14 ps is 14.6                     (64 ns), 75 ``clk`` cycles in the grade, and     the other bench runs at
+    ``cfg_clk`` cycles, short of the 16 that both FIFOs            the grade's bench runs every test at its own     ``+period_ns=0.85714`` in the
+    need.                                                          clock                                            grade's sign-off
 === ===================================================== ======== ================================================ ==============================

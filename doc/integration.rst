@@ -25,12 +25,16 @@ Views
 Each revision has a folder of views of its own. The table gives the layout
 and the sign-off run that each folder is built from.
 
-==================== ========== ============== ==========================
-Folder               Revision   Layout         Sign-off run
-==================== ========== ============== ==========================
-``build/views/base`` base       ``build/flow`` ``andernach_tpl-base``
-``build/views/eco``  late       ``build/eco``  ``andernach_tpl-eco``
-==================== ========== ============== ==========================
+======================== =========== ======================== ==========================
+Folder                   Build       Layout                   Sign-off run
+======================== =========== ======================== ==========================
+``build/views/base``     base        ``build/flow``           ``andernach_tpl-base``
+``build/views/eco``      late        ``build/eco``            ``andernach_tpl-eco``
+``build/views/grade56``  56 GS/s     ``build/grade56/flow``   ``andernach_tpl_grade56``
+======================== =========== ======================== ==========================
+
+The grade's folder is built by ``make GRADE=grade56 views``, and section
+Speed grade gives what differs at its boundary.
 
 ``make views`` builds both folders from the final layout and the output of
 the whole sign-off run of each revision. It fails when either is missing,
@@ -356,3 +360,70 @@ stage inverts, and the chain lengths and order of the final netlist are in
 ``scan_chains.txt`` in each views folder.
 Shift is timed at 10 ns on both clocks, with 40% of the period outside the
 block on the scan ports.
+
+Speed grade
+===========
+
+The 56 GS/s grade, ``grade56``, runs ``clk`` at 857.14 ps. Its views in
+``build/views/grade56`` belong to that clock only, and the base views to
+941.18 ps. The grade's abstract equals the base's in outline and in every
+pin's name, direction, layer and rectangle (``make GRADE=grade56
+lef-compare``: 1,380 pins and 1,424 pin rectangles, no difference), so either
+places in the same spot with the same top-level routing. The late change
+exists only for the base clock. The figures below come from the grade's
+sign-off run ``andernach_tpl_grade56`` of the kept layout, run r1 in the run
+record Speed grade 1, against the base's of release 1.2.
+
+The top level balances ``clk`` to the grade's own insertion delay, which is
+within 6 ps of the base's.
+
+=========== ======= =================== ===================
+Clock       Corner  Base                56 GS/s grade
+=========== ======= =================== ===================
+``clk``     SS      212.9 ps            218.5 ps
+``clk``     TT      167.9 ps            172.3 ps
+``clk``     FF      144.8 ps            148.7 ps
+``cfg_clk`` SS      63.7 ps             64.5 ps
+=========== ======= =================== ===================
+
+The port budgets are the base's shares of the shorter period. The table gives
+the external delay and the worst setup slack inside the block at SS. The
+time that the block itself takes at a port, counted from the mean clock
+arrival and with the 28 ps of setup uncertainty left out, is the part of the
+period that neither the budget nor the slack takes.
+
+=================== ============== ============== ============ ============ ============ ============
+Ports               Budget, base   Budget, grade  Slack, base  Slack, grade Inside, base Inside,
+                                                                                         grade
+=================== ============== ============== ============ ============ ============ ============
+``slice_data``      42% (395.3 ps) 42% (360.0 ps) +277.6 ps    +235.1 ps    240.3 ps     234.0 ps
+``sysref``          45% (423.5 ps) 45% (385.7 ps) +262.5 ps    +237.3 ps    227.2 ps     206.1 ps
+``lane_*``          40% (376.5 ps) 40% (342.9 ps) +282.3 ps    +208.8 ps    254.4 ps     277.4 ps
+=================== ============== ============== ============ ============ ============ ============
+
+The worst lane port of the grade is ``lane_frame_count``. ``lane_data``
+keeps +232.8 ps, 253.4 ps inside, within 1 ps of the base's lanes, and the
+slice inputs take 6 ps less than in the base. The frame count and ``sysref``
+paths are single registers that placement and repair set down differently in
+the two layouts, 23 ps slower and 21 ps faster. Hold at FF is
++9.1 ps at the slice inputs and +42.9 ps or more at the lane outputs, with an
+external minimum delay of 0 as in the base. The configuration and scan ports
+have the base's budgets on their own clocks. The timing views of the grade
+were checked against flat timing as the base's were: at most 0.71 ps
+optimistic (a slice hold at FF) and at most 8.4 ps pessimistic
+(``cfg_out_data[2]`` at FF).
+
+The grade draws 95.4 mW at TT in the testbench's workload at its clock,
+against 86.8 mW in the base, of which 39.8 mW is the 24 SRAMs at 1.65 mW each.
+At 0.7 V that is 136 mA. Its static IR drop leaves the die less on VDD.
+
+======= =================== =================== ================ ================
+Rail    Base                56 GS/s grade       Left, base       Left, grade
+======= =================== =================== ================ ================
+VDD     1.35% (9.5 mV)      1.96% (13.7 mV)     1.15% (8.0 mV)   0.54% (3.8 mV)
+VSS     1.16% (8.1 mV)      1.47% (10.3 mV)     1.34% (9.4 mV)   1.03% (7.2 mV)
+======= =================== =================== ================ ================
+
+The grade's worst VDD point is a clock leaf buffer beside the SRAM field, at x
+23.49 and y 81.81 um. The reset minimum stays 16 ``cfg_clk`` cycles, which is
+75 ``clk`` cycles of the grade.

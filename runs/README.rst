@@ -46,10 +46,17 @@ hold-e5     GDS (trial)      +53.8   0      +12.1  7        0     -          ``h
 hold-e6     GDS (trial)      +56.3   0      +12.2  6        0     -          ``holdcells_2.rst``
 hold-e7     GDS (trial)      +56.2   0      +12.2  9        0     -          ``holdcells_2.rst``
 release-3   GDS, both        +63.3   0      +11.0  -        0     10,761     ``release_3.rst``
+trace-1     release 1.1, 1.2 +63.3   0      +11.0  -        -     -          ``grade56_1.rst``
+g56-b941    placement, grade +46.6   0      -6.6   -        -     -          ``grade56_1.rst``
+g56-p1      GDS, grade       +54.8   0      +8.0   1        0     10,886     ``grade56_1.rst``
+g56-r1      GDS, grade       +74.9   0      +9.1   1        0     10,785     ``grade56_1.rst``
 =========== ================ ======= ====== ====== ======== ===== ========== ====================
 
 A dash means that the run stopped on another fault before that figure was
 judged, as its record says. Area is the standard-cell area without the SRAMs
 (5,618 um2 by their LEF outline). Synthesis slacks use ideal clocks and wire estimates by fan-out.
 Placement slacks use ideal clocks and wires estimated from placement.
-The hold-e rows give the flow's own timing on the extracted wires.
+The hold-e rows give the flow's own timing on the extracted wires. The g56
+rows are the 56 GS/s grade at 857.14 ps; its routed rows give sign-off's
+slacks. trace-1 timed both releases' base layouts again with sign-off's
+``slack`` check and gives release 1.2's figures.
