@@ -8,7 +8,8 @@ Andernach-TPL is delivered as one hard block, ``andernach_tpl``, placed twice
 on the die, once for each channel. It comes in two revisions with the same
 netlist and the same cells in the same places. The late revision moves the
 twelve lanes to the east half of the north edge, reroutes their wires and
-tightens the lane and slice budgets. This note gives what the top level must
+tightens the lane and slice budgets. A 56 GS/s speed grade builds the base
+revision's RTL at a faster clock, with the base's abstract. This note gives what the top level must
 provide and what it can rely on in each revision. The pins and their
 behaviour are specified in Andernach-TPL interface, and the design in
 Andernach-TPL block specification.
@@ -16,7 +17,9 @@ Andernach-TPL block specification.
 Every figure below comes from the release run of version 1.2, recorded in the
 run record "Release 1.2". It ran the whole sign-off of each revision:
 ``andernach_tpl-base`` for the base and ``andernach_tpl-eco`` for the late
-revision. The same runs fill the views folders. The figures of run views-1,
+revision. The release run of version 1.3 rebuilt the same layouts and gave the
+same sign-off figures, and added the 56 GS/s speed grade of section Speed
+grade. The same runs fill the views folders. The figures of run views-1,
 recorded in the run record "Views 1", come from release 1.0's data.
 
 Views
