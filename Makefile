@@ -25,6 +25,7 @@ DESIGN         ?= design.json
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 FUNC_SDC       := constraints/func.sdc
 FUNC_SDC_FILES := $(FUNC_SDC)
+FLOW_SETTINGS  :=
 else
 DESIGN         ?= design_$(GRADE).json
 SIGNOFF_CONFIG := signoff/$(TOP)_$(GRADE).toml
@@ -44,6 +45,13 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 EQUIV_DIR     := $(BUILD)/equiv
 FLOW_DIR      := $(BUILD)/flow
 CHECK_DIR     := $(BUILD)/checks
+
+# The layout's inputs are set here rather than left to the flow's defaults,
+# because those yield to the environment, and the sign-off of every build
+# calls make again for a grade with the base's values exported.
+FLOW_NETLIST   := $(SYNTH_NETLIST)
+FLOW_SDC       := $(FUNC_SDC)
+FLOW_SDC_FILES := $(FUNC_SDC_FILES)
 
 .DEFAULT_GOAL := synth
 
