@@ -7,7 +7,7 @@ Andernach-TPL runs
 Each run that decided something has a record in this folder. The table lists
 every run of the base revision and of the late change. The sign-off runs are
 recorded in ``signoff_base.rst`` and ``signoff_eco.rst``, and the release runs
-of both in ``release_1.rst``, ``release_2.rst`` and ``release_3.rst``. Slacks are at SS in ps, hold at FF, and overflow
+of both in ``release_1.rst``, ``release_2.rst``, ``release_3.rst`` and ``release_4.rst``. Slacks are at SS in ps, hold at FF, and overflow
 is the global router's count of gcell edges over their reserve.
 
 Run table
@@ -50,6 +50,7 @@ trace-1     release 1.1, 1.2 +63.3   0      +11.0  -        -     -          ``g
 g56-b941    placement, grade +46.6   0      -6.6   -        -     -          ``grade56_1.rst``
 g56-p1      GDS, grade       +54.8   0      +8.0   1        0     10,886     ``grade56_1.rst``
 g56-r1      GDS, grade       +74.9   0      +9.1   1        0     10,785     ``grade56_1.rst``
+release-4   GDS, base, late  +63.3   0      +11.0  -        0     10,761     ``release_4.rst``
 =========== ================ ======= ====== ====== ======== ===== ========== ====================
 
 A dash means that the run stopped on another fault before that figure was
