@@ -51,6 +51,7 @@ g56-b941    placement, grade +46.6   0      -6.6   -        -     -          ``g
 g56-p1      GDS, grade       +54.8   0      +8.0   1        0     10,886     ``grade56_1.rst``
 g56-r1      GDS, grade       +74.9   0      +9.1   1        0     10,785     ``grade56_1.rst``
 release-4   GDS, base, late  +63.3   0      +11.0  -        0     10,761     ``release_4.rst``
+release-4g  GDS, grade       +74.9   0      +9.1   1        0     10,785     ``release_4.rst``
 =========== ================ ======= ====== ====== ======== ===== ========== ====================
 
 A dash means that the run stopped on another fault before that figure was

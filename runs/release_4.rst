@@ -30,8 +30,9 @@ GRADE=grade56 signoff-grade SIGNOFF_FLAGS=--release`` then rebuilt the
 grade's layout and ran its early check, its whole sign-off at the release
 bars, the proof of its routed netlist, the project's checks, its views and
 the comparison of its abstract with the base views built earlier in the
-same clone. Its layout and GDS came out byte for byte those of run g56-r1.
-That run had not ended when this record was written.
+same clone, in 61 minutes, and passed every step: SIGNOFF PASS at the
+release bars, ``record`` within 2% of the grade's row. Its layout and GDS came
+out byte for byte those of run g56-r1.
 
 No run used ``--record``, so ``record`` compared each run with
 ``runs/signoff.csv``. ``lock`` was not applicable in the clone's location,
@@ -53,9 +54,16 @@ Verdicts
     FAIL  record       18 of 19 items passed, 0 s
     SIGNOFF FAIL andernach_tpl_grade56 (not signed off): 26 passed; failed: slack, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The last three lines are the grade's first run, on the base layout.
+The last three lines are the grade's first run, on the base layout. The
+grade's run after the fix printed::
 
-The project's checks printed, in part, for the base and the late change::
+    PASS  slack        42 of 42 items passed, 969 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS andernach_tpl_grade56: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The project's checks printed, in part, for the base, the late change and
+the grade after the fix::
 
     clock-tree: PASS worst insertion 243.1 ps (SS clk), worst skew 32.2 ps (SS clk), limits 350 and 80 ps, in build/flow/final.def
     vt-share: PASS SLVT 643 of 71732 standard cells (0.90%), limit 35%, in build/flow/final.def
@@ -65,16 +73,21 @@ The project's checks printed, in part, for the base and the late change::
     hand-off: eco views of run andernach_tpl-eco (PASS), 14 reports, 36 port groups
     delay-cells: PASS 3787 delay cells in build/flow/final.v
     delay-cells: PASS 3787 delay cells in build/eco/final.v
+    clock-tree: PASS worst insertion 245.8 ps (SS clk), worst skew 32.0 ps (SS clk), limits 350 and 80 ps, in build/grade56/flow/final.def
+    vt-share: PASS SLVT 592 of 71528 standard cells (0.83%), limit 35%, in build/grade56/flow/final.def
+    hand-off: grade56 views of run andernach_tpl_grade56 (PASS), 14 reports, 36 port groups
+    lef-compare: PASS 0 differences
+    lef-compare cases: 8 caught, 0 missed
+    delay-cells: PASS 3501 delay cells in build/grade56/flow/final.v
 
-Scan shift and the four-state reset check passed on both final netlists,
-and the equivalence checker proved the late change's routed netlist equal to
-the RTL. The base and late sign-off figures equal release 1.2's.
+Scan shift and the four-state reset check passed on all three final
+netlists, and the equivalence checker proved the late change's and the
+grade's routed netlists equal to the RTL (EQUIVALENT, exit 0). The base and late sign-off figures equal release 1.2's.
 
 Speed grade against the base
 ============================
 
-The base column comes from this run and the grade's from run g56-r1, whose
-layout and GDS equal the grade's in the release clone byte for byte. Slack
+Both columns come from this release run; the grade's equal run g56-r1's. Slack
 at SS for setup and at FF for hold; power at TT in the bench's
 sustained workload at each build's clock; insertion and skew of ``clk`` at SS
 by the project's clock script; delay cells by the group of their sink from
@@ -119,9 +132,10 @@ buffer beside the SRAM field; that was not looked into further.
 Open and not checked
 ====================
 
-The grade is not yet signed off in a release run. No check of the project
-ties a grade's layout to its own netlist: only the grade's timing showed the
-mix-up above. Control mutant 97 still counts as a survivor in sign-off and is
+All three builds are signed off, but not in one uninterrupted run: the
+grade's part was run again after the fix above, in the same clone. No check
+of the project ties a grade's layout to its own netlist; only the grade's
+timing showed the mix-up. Control mutant 97 still counts as a survivor in sign-off and is
 proved equal after a reset on a unit only. SRAM timing, power and IR figures
 rest on a typical-only view. DRC ran on sign-off's sample of windows. No top
 level was timed against the views of either clock.
