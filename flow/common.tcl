@@ -95,20 +95,81 @@ proc read_constraints {} {
   }
 }
 
+# The spare flops are clocked through spare gates whose enable is tied low, so
+# in the functional mode they have no clock, and the scan inputs that follow
+# them on the chains have no launch. A pin counts as the spares' if its cell is
+# a spare, or if it is a scan input that a spare flop drives through buffers.
+proc spare_pin {name} {
+  if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin]} {
+    return 0
+  }
+  if {[string match ${::spare_prefix}* $inst_name]} {
+    return 1
+  }
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$pin ne "SI" || $inst eq "NULL"} {
+    return 0
+  }
+  set net [[$inst findITerm SI] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[string match ${::spare_prefix}* [$driver getName]]} {
+      return 1
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return 0
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return 0
+}
+
+# Every warning of check_setup fails the stage, but for unclocked pins and
+# unconstrained ends that are all the spares'.
 proc check_constraints {stage} {
   set report [file join $::flow_dir reports $stage.check_setup.rpt]
   file mkdir [file dirname $report]
   tee -file $report -quiet {check_setup -verbose}
-  set counts {}
+  set warnings {}
   set channel [open $report]
   while {[gets $channel line] >= 0} {
     if {[regexp $::message(setup_count) $line -> count what]} {
-      lappend counts "$count $what"
+      lappend warnings [list "$count $what" {}]
     } elseif {[regexp $::message(setup_warning) $line]} {
-      lappend counts $line
+      lappend warnings [list $line {}]
+    } elseif {[llength $warnings] > 0 && [string trim $line] ne ""} {
+      lset warnings end 1 [concat [lindex $warnings end 1] [list [string trim $line]]]
     }
   }
   close $channel
+  set counts {}
+  foreach warning $warnings {
+    lassign $warning what items
+    set spares 0
+    foreach item $items {
+      incr spares [spare_pin $item]
+    }
+    if {[llength $items] > 0 && $spares == [llength $items]
+        && [regexp $::message(setup_spares) $what]} {
+      puts "$stage: $what, all of them the spare flops' or behind them"
+    } else {
+      lappend counts $what
+    }
+  }
   if {[llength $counts] > 0} {
     puts [join $counts "\n"]
     error "check_setup is not clean after $stage, see $report"
@@ -121,6 +182,8 @@ proc check_constraints {stage} {
 # sign-off modes hold them by case analysis again. Both are static in each
 # mode, so like the resets they get a bound of one clk period to every
 # register and no hold check, which keeps hold repair off their buffer trees.
+# The bound covers the cfg_clk gating checks too (the spare cfg_clk gate's test
+# enable), which would else be timed across the two clocks' nearest edges.
 # Their paths to output ports exist in no mode, so those are false.
 proc free_test_ports {} {
   set clock [get_clocks $::scan_clock_main]
@@ -129,6 +192,7 @@ proc free_test_ports {} {
     unset_case_analysis $port
     set_input_delay 0 -clock $clock $port
     set_max_delay -ignore_clock_latency [get_property $clock period] -from $port -to [all_registers]
+    set_max_delay -ignore_clock_latency [get_property $clock period] -from $port -to [get_clocks $::scan_clock_config]
     set_false_path -from $port -to [all_outputs]
     set_false_path -hold -from $port
   }
@@ -291,6 +355,70 @@ proc sram_instances {} {
     }
   }
   return $srams
+}
+
+# The SRAM field with its halo: its west, east and top edges, and the gaps
+# between its columns that hold rows, the slice channels, each as {west east},
+# all in DBU
+proc sram_field {} {
+  set halo [microns_to_dbu $::macro_halo]
+  set field_west ""
+  set field_east ""
+  set field_top ""
+  set column_spans {}
+  foreach inst [sram_instances] {
+    set box [$inst getBBox]
+    set west [expr {[$box xMin] - $halo}]
+    set east [expr {[$box xMax] + $halo}]
+    set top [expr {[$box yMax] + $halo}]
+    if {$field_west eq "" || $west < $field_west} { set field_west $west }
+    if {$field_east eq "" || $east > $field_east} { set field_east $east }
+    if {$field_top eq "" || $top > $field_top} { set field_top $top }
+    lappend column_spans [list $west $east]
+  }
+  if {$field_east eq ""} {
+    error "no SRAM in the floorplan"
+  }
+  set channels {}
+  set previous ""
+  foreach span [lsort -unique -integer -index 0 $column_spans] {
+    lassign $span west east
+    if {$previous ne "" && $west - $previous >= [microns_to_dbu $::channel_min_width] - 2 * $halo} {
+      lappend channels [list $previous $west]
+    }
+    if {$previous eq "" || $east > $previous} {
+      set previous $east
+    }
+  }
+  return [list $field_west $field_east $field_top $channels]
+}
+
+# The x of the middle of each VDD and VSS strap pair on the strap layer, in DBU
+proc strap_pair_centres {} {
+  set layer [[ord::get_db_tech] findLayer $::strap_layer]
+  set pitch [microns_to_dbu [expr {$::strap_width + $::strap_spacing}]]
+  foreach net {VDD VSS} {
+    set straps($net) {}
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] eq $layer && [$box getDY] > [$box getDX]} {
+          lappend straps($net) [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      }
+    }
+  }
+  set centres {}
+  foreach x [lsort -unique -integer $straps(VDD)] {
+    foreach other [lsort -unique -integer $straps(VSS)] {
+      if {abs(abs($other - $x) - $pitch) <= 1} {
+        lappend centres [expr {($x + $other) / 2}]
+      }
+    }
+  }
+  if {[llength $centres] == 0} {
+    error "no strap pairs on $::strap_layer"
+  }
+  return [lsort -unique -integer $centres]
 }
 
 # Each SRAM must sit in its slice's row and column, in the orientation of its

@@ -58,16 +58,17 @@ define flow_stage
 	@echo "layout: $(2)"
 	@$(call place_and_route,flow/$(1).tcl,$(FLOW_DIR)/$(2).log) > /dev/null 2> $(FLOW_DIR)/$(2).stderr \
 	  || { tail -n 30 $(FLOW_DIR)/$(2).log; cat $(FLOW_DIR)/$(2).stderr; exit 1; }
-	@grep -E '^(floorplan|scan|place|density|route|[0-9]_[a-z_]+):' $(FLOW_DIR)/$(2).log || true
+	@grep -E '^(floorplan|spares|scan|place|density|route|[0-9]_[a-z_]+):' $(FLOW_DIR)/$(2).log || true
 endef
 
 # ==============================================================================
 # Stages
 # ==============================================================================
 
-.PHONY: floorplan global-place place route-estimate layout-picture check-floorplan check-floorplan-cases
+.PHONY: floorplan spares global-place place route-estimate layout-picture check-floorplan check-floorplan-cases
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
+spares: $(FLOW_DIR)/1_spares.odb
 global-place: $(FLOW_DIR)/2_place_global.odb
 place: $(FLOW_DIR)/3_place.odb
 route-estimate: $(FLOW_DIR)/4_route_estimate.ok
@@ -78,10 +79,16 @@ $(FLOW_DIR)/1_floorplan.sha: $(FLOW_NETLIST) $(FLOW_SRAM_LIB) FORCE
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_floorplan.sha
 	$(call flow_stage,floorplan,1_floorplan)
 
+$(FLOW_DIR)/1_spares.sha: FORCE
+	$(call stamp,flow/spares.tcl $(flow_scripts),$(FLOW_THREADS))
+
+$(FLOW_DIR)/1_spares.odb: $(FLOW_DIR)/1_spares.sha $(FLOW_DIR)/1_floorplan.odb
+	$(call flow_stage,spares,1_spares)
+
 $(FLOW_DIR)/2_place_global.sha: FORCE
 	$(call stamp,flow/place_global.tcl $(flow_scripts),$(FLOW_THREADS))
 
-$(FLOW_DIR)/2_place_global.odb: $(FLOW_DIR)/2_place_global.sha $(FLOW_DIR)/1_floorplan.odb
+$(FLOW_DIR)/2_place_global.odb: $(FLOW_DIR)/2_place_global.sha $(FLOW_DIR)/1_spares.odb
 	$(call flow_stage,place_global,2_place_global)
 
 $(FLOW_DIR)/3_place.sha: FORCE

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 
 set stage_start [clock milliseconds]
-load_stage 1_floorplan
+load_stage 1_spares
 run_hook place_global_start
 
 set block [ord::get_db_block]

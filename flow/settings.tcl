@@ -89,6 +89,29 @@ set scan_chain_columns    4
 set scan_band_rows        8
 
 # ==============================================================================
+# Spare cells
+# ==============================================================================
+
+# Groups of spare cells for a later metal-only fix, on grids of equal steps of
+# at least spare_pitch over the standard-cell area, with a column on each slice
+# channel's centre line. Each kind is listed with its master and its count in
+# a group. The logic spares are x1 and the buffer x4: at the library's
+# smallest drives a spare driving 20 um of wire would miss setup and slew at
+# the slow corner. The reach is the farthest a function cell may lie from a
+# spare of each kind: half a step each way of the coarsest grid (22.4 um)
+# and the group's own spread.
+set spare_prefix          spare_
+set spare_pitch           20.0
+set spare_kinds           {nand2 NAND2x1_ASAP7_75t_R 2 nor2 NOR2x1_ASAP7_75t_R 2 inv INVx1_ASAP7_75t_R 2 aoi22 AOI22x1_ASAP7_75t_R 1 oai22 OAI22x1_ASAP7_75t_R 1 xor2 XOR2x1_ASAP7_75t_R 1 buf BUFx4_ASAP7_75t_R 1 dff SDFHx1_ASAP7_75t_R 1}
+set spare_tie_low         TIELOx1_ASAP7_75t_R
+set spare_tie_high        TIEHIx1_ASAP7_75t_R
+set spare_clock_gate      ICGx1_ASAP7_75t_R
+set spare_groups_per_gate 8
+set spare_config_groups   2
+set spare_config_modules  {u_cmd_fifo u_rsp_fifo}
+set spare_reach           24.5
+
+# ==============================================================================
 # Placement
 # ==============================================================================
 
