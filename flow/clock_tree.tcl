@@ -121,6 +121,36 @@ foreach entry $sram_clock_pins {
   dict lappend sram_pins [[$iterm getInst] getName] $entry
 }
 set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+
+# The SRAM buffers draw more than any other cell. Placed at the leaf buffer of
+# their registers, they came to the east end of a channel, where the rails run
+# past the last VDD strap and are fed from one side, and one of them set the
+# block's worst VDD drop. In a channel each stands at the middle of the
+# channel's strap pair nearest to that leaf, within a strap of both rails.
+lassign [sram_field] field_west field_east field_top channels
+set pair_centres [strap_pair_centres]
+proc supply_x {x y} {
+  if {$y >= $::field_top} {
+    return $x
+  }
+  foreach channel $::channels {
+    lassign $channel west east
+    if {$x < $west || $x > $east} {
+      continue
+    }
+    set best $x
+    set best_distance ""
+    foreach centre $::pair_centres {
+      if {$centre > $west && $centre < $east
+          && ($best_distance eq "" || abs($centre - $x) < $best_distance)} {
+        set best $centre
+        set best_distance [expr {abs($centre - $x)}]
+      }
+    }
+    return $best
+  }
+  return $x
+}
 dict for {sram entries} $sram_pins {
   lassign [lindex $entries 0] first_pin root_name
   if {![dict exists $leaf_cache $root_name]} {
@@ -170,7 +200,7 @@ dict for {sram entries} $sram_pins {
     [lindex $entry 0] connect $net
   }
   lassign [box_centre [$nearest getBBox]] driver_x driver_y
-  $buffer setLocation $driver_x $driver_y
+  $buffer setLocation [supply_x $driver_x $driver_y] $driver_y
   $buffer setPlacementStatus PLACED
 }
 detailed_placement
