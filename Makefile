@@ -210,8 +210,8 @@ early: $(SRAM_LIB) $(SYNTH_NETLIST) $(EARLY_INPUT)
 # Continuous integration
 # ==============================================================================
 
-# The layout stages (floorplan, place and the floorplan check) come from
-# flow/flow.mk.
+# The layout stages (floorplan, spares, place and the floorplan check) come
+# from flow/flow.mk.
 .PHONY: ci
 ci:
 	$(MAKE) model-test sram-lib-cases mutant-proofs
@@ -222,6 +222,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-cases
+	$(MAKE) check-spares check-spares-cases
 	$(MAKE) scan-shift xcheck vt-share
 	$(MAKE) scan-shift-cases xcheck-cases vt-share-cases pin-order-cases delay-cells-cases lef-compare-cases
 	$(foreach grade,$(GRADES),$(SIGNOFF) validate signoff/$(TOP)_$(grade).toml &&) true
@@ -235,7 +236,7 @@ ci:
 # stitched again by clock leaf, which the late change keeps.
 # $(call final_checks,LAYOUT_DIR,SIGNOFF_DIR)
 final_checks = CHECK_NETLIST=$(1)/final.v XCHECK_NETLIST=$(1)/final.v CHECK_CHAINS=$(FLOW_DIR)/scan_chains_final.txt \
-               CLOCK_TREE_DEF=$(1)/final.def VT_SHARE_DESIGN=$(1)/final.def \
+               CLOCK_TREE_DEF=$(1)/final.def VT_SHARE_DESIGN=$(1)/final.def SPARES_DEF=$(1)/final.def \
                CLOCK_TREE_SPEF=$(2)/parasitics/SS.spef
 
 # Every level from the netlist to GDS, the base, the late change and the
@@ -261,6 +262,7 @@ signoff: layout
 	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || echo base >> $(SIGNOFF_FAILED)
 	$(MAKE) checks $(call final_checks,build/flow,build/signoff/$(TOP)-base)
+	$(MAKE) layout-inputs
 	$(MAKE) eco eco-equiv eco-check eco-check-cases
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) -D revision=eco $(SIGNOFF_FLAGS) || echo eco >> $(SIGNOFF_FAILED)
 	$(MAKE) checks $(call final_checks,build/eco,build/signoff/$(TOP)-eco)
@@ -285,6 +287,7 @@ signoff-grade: layout
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || echo $(GRADE) >> $(GRADE_FAILED)
 	$(MAKE) equiv-final
 	$(MAKE) checks $(call final_checks,$(FLOW_DIR),$(FLOW_SIGNOFF_DIR))
+	$(MAKE) layout-inputs layout-inputs-cases
 	$(MAKE) views
 	$(MAKE) lef-compare lef-compare-cases
 	$(MAKE) delay-cells DELAY_CELLS_NETLISTS=$(FLOW_DIR)/final.v

@@ -20,10 +20,10 @@ RTL_FILES      ?= $(shell $(CHECK_PYTHON) -c 'import json; print(" ".join(json.l
 $(shell mkdir -p $(CHECK_DIR))
 
 .PHONY: checks checks-cases scan-shift scan-shift-cases xcheck xcheck-cases
-.PHONY: clock-tree clock-tree-cases vt-share vt-share-cases pin-order-cases
+.PHONY: clock-tree clock-tree-cases vt-share vt-share-cases pin-order-cases check-spares check-spares-cases
 
-checks: scan-shift xcheck clock-tree vt-share
-checks-cases: scan-shift-cases xcheck-cases clock-tree-cases vt-share-cases pin-order-cases
+checks: scan-shift xcheck clock-tree vt-share check-spares
+checks-cases: scan-shift-cases xcheck-cases clock-tree-cases vt-share-cases pin-order-cases check-spares-cases
 
 # ==============================================================================
 # Verdicts
@@ -200,6 +200,38 @@ vt-share-cases:
 	$(call run_cases,vt-share,$(wildcard tests/cases/vt-share/*.v),$(call vt_share,$$case))
 
 # ==============================================================================
+# Spare cells
+# ==============================================================================
+
+# The chain file must belong to the DEF: scan_chains.txt to the placement,
+# scan_chains_final.txt to the layout after the clock tree.
+SPARES_DIR      := $(CHECK_DIR)/spares
+SPARES_DEF      ?= $(or $(PLACED_DEF),build/flow/3_place.def)
+SPARES_CHAINS   ?= $(CHECK_CHAINS)
+SPARES_SETTINGS ?= flow/settings.tcl $(FLOW_SETTINGS)
+SPARES_LEFS     ?= $(or $(strip $(FLOW_LEFS)),$(strip $(clock_lefs)))
+
+spares = $(CHECK_PYTHON) scripts/check_spares.py $(1) --chains $(SPARES_CHAINS) \
+           --settings $(SPARES_SETTINGS) --lef $(SPARES_LEFS)
+
+# The layout is read as it stands and is not made here. A missing DEF fails.
+check-spares:
+	@mkdir -p $(SPARES_DIR)
+	@$(call spares,$(SPARES_DEF)) --report $(SPARES_DIR)/result.txt
+
+# Each case is a sed script that plants one fault in a copy of the layout,
+# which must pass unchanged. A case that changes nothing is missed.
+check-spares-cases:
+	@mkdir -p $(SPARES_DIR)
+	@$(call spares,$(SPARES_DEF)) > $(SPARES_DIR)/unchanged.log 2>&1 \
+	  || { tail -n 20 $(SPARES_DIR)/unchanged.log; echo "spares cases: the unchanged layout failed"; exit 1; }
+	$(call run_cases,spares,$(wildcard tests/cases/spares/*.sed), \
+	  sed -f $$case $(SPARES_DEF) > $$work/changed.def \
+	  && if cmp -s $(SPARES_DEF) $$work/changed.def; then echo "the case changes nothing in the layout"; false; \
+	     else $(call spares,$$work/changed.def); fi; \
+	  status=$$?; rm -f $$work/changed.def; exit $$status)
+
+# ==============================================================================
 # Pin order
 # ==============================================================================
 
@@ -304,3 +336,55 @@ lef-compare-cases:
 	  || { echo "lef-compare cases: the unchanged abstract failed"; exit 1; }
 	$(call run_cases,lef-compare,$(wildcard tests/cases/lef-compare/*.sed), \
 	  sed -f $$case $(LEF_CASE_BASE) > $$work/changed.lef && $(call lef_compare,$(LEF_CASE_BASE),$$work/changed.lef))
+
+# ==============================================================================
+# Layout inputs
+# ==============================================================================
+
+# The final layout must come from the build's own netlist and constraints,
+# named here by the build's own variables and not by the flow's, because the
+# flow's yield to the environment. The stage stamps must list exactly these
+# files at their present hashes, and the layout's cells must be the netlist's.
+# The layout and its stamps are read as they stand and never made here,
+# because the rule of a stamp would rewrite it before the check read it.
+# LAYOUT_INPUTS_ROOT points the check at a copy of the build and constraints
+# folders.
+LAYOUT_INPUTS_DIR  := $(CHECK_DIR)/layout_inputs
+LAYOUT_INPUTS_ROOT ?= .
+
+# In the base and grade56 layouts of release 1.3, repair left 99.1% and 99.2%
+# of the netlist's instances, each of its cell's kind, and every other placed
+# instance had a name that the layout gives. The grade's netlist against the
+# base layout keeps 98.2% of its instances, 47.6% of them of their kind, and
+# 1.4% of the placed instances come from neither. The first limit therefore
+# only guards against a netlist of another synthesis, and the other two
+# catch the mix-up.
+LAYOUT_INPUTS_MIN_KEPT      ?= 98
+LAYOUT_INPUTS_MIN_SAME_KIND ?= 99
+LAYOUT_INPUTS_MAX_FOREIGN   ?= 0.1
+
+# $(call layout_inputs,NETLIST,SDC_FILES,FLOW_DIR)
+layout_inputs = $(CHECK_PYTHON) scripts/check_layout_inputs.py --root $(LAYOUT_INPUTS_ROOT) \
+                  --netlist $(1) --constraints $(2) --flow $(3) \
+                  --min-kept $(LAYOUT_INPUTS_MIN_KEPT) --min-same-kind $(LAYOUT_INPUTS_MIN_SAME_KIND) \
+                  --max-foreign $(LAYOUT_INPUTS_MAX_FOREIGN)
+
+.PHONY: layout-inputs layout-inputs-cases
+
+layout-inputs:
+	@rm -rf $(LAYOUT_INPUTS_DIR) && mkdir -p $(LAYOUT_INPUTS_DIR)
+	@$(call layout_inputs,$(SYNTH_NETLIST),$(FUNC_SDC_FILES),$(FLOW_DIR)) > $(LAYOUT_INPUTS_DIR)/log 2>&1; status=$$?; \
+	  $(call verdict,layout-inputs,$(LAYOUT_INPUTS_DIR))
+
+# Each case is a sed script run on copies of one layout's stamps, which are
+# then read beside a final.def. Its header names the netlist, the SDC files,
+# the layout folders of the stamps and of final.def, and any stamp removed.
+layout_case = $$(sed -n 's/^\# $(1): //p' $$case)
+
+layout-inputs-cases:
+	$(call run_cases,layout-inputs,$(wildcard tests/cases/layout-inputs/*.sed), \
+	  mkdir -p $$work/flow && cp $(LAYOUT_INPUTS_ROOT)/$(call layout_case,stamps)/[0-9]_*.sha $$work/flow/ \
+	  && for stamp in $(call layout_case,remove); do rm $$work/flow/$$stamp; done \
+	  && sed -i -f $$case $$work/flow/*.sha \
+	  && ln -s $(abspath $(LAYOUT_INPUTS_ROOT))/$(call layout_case,layout)/final.def $$work/flow/final.def \
+	  && $(call layout_inputs,$(call layout_case,netlist),$(call layout_case,sdc),$(CURDIR)/$$work/flow))
