@@ -57,6 +57,22 @@ stage  = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched into 17 chains after global placement"
 
 # ==============================================================================
+# Spare cells
+# ==============================================================================
+
+# The spare flops match no register of the RTL. In the functional mode their
+# clock gates are shut (enable tied low, test enable on test_mode) and they
+# hold an unknown power-up state, which the comparison cannot decide. Held
+# open there, the gates let each spare flop load its D, which is tied low, so
+# it is decided as a constant. Either way a spare flop drives only the next
+# scan input, which scan_en = 0 shuts off, so no compared output or register
+# depends on it.
+[[inserted]]
+hold   = { "spare_*_icg*/ENA" = 1 }
+stage  = "layout"
+reason = "spare flops, behind spare clock gates that are shut in function, match no RTL register and feed only the next scan input; the comparison holds their gates open so that each loads its tied-low D"
+
+# ==============================================================================
 # Crossings
 # ==============================================================================
 
