@@ -171,3 +171,40 @@ No. Failing case                                          Severity Fix          
     ``cfg_clk`` cycles, short of the 16 that both FIFOs            the grade's bench runs every test at its own     ``+period_ns=0.85714`` in the
     need.                                                          clock                                            grade's sign-off
 === ===================================================== ======== ================================================ ==============================
+
+Spare cells
+===========
+
+The spare-cell part of the plan was read against the requirements and the
+built design by one reviewer who had no part in it. The table gives the five
+findings, the fix that the specification's Spare cells section carries, and
+the check or run that covers each.
+
+=== ===================================================== ======== ================================================ ==============================
+No. Failing case                                          Severity Fix                                              Covered by
+=== ===================================================== ======== ================================================ ==============================
+34  Spares at the library's smallest drive are xp33       high     Logic spares at drive x1 and the buffer at x4,   ``make spares`` (kinds and
+    cells, which synthesis and repair bar. One driving             98.1 um2 for 65 groups                           masters of every group);
+    20 um of M2 and M3 (about 4 fF) takes 99 ps and 180                                                             sign-off ``electrical`` and
+    ps of slew at SS, more than the setup slack; a                                                                  ``slack`` of the fix that uses
+    second cell of a kind from the next group, 40 um                                                                them, which is not yet made
+    away, breaks the 320 ps slew limit.
+35  70 ungated spare flops on ``clk`` cost about 0.11     medium   Spare flops clocked through spare clock gates,   Sign-off ``power`` and
+    mW, which takes the late change past its power goal            one for at most eight groups, enable tied low,   ``goals`` of the base and the
+    of 88.4 mW; raising the goal gives away the                    test enable on ``test_mode``. The goals stay     late change; ``make
+    recovery.                                                                                                       scan-shift`` through every
+                                                                                                                    chain
+36  The plan put ``cfg_clk`` spare flops beside the       medium   Every group has a ``clk`` flop; only the two     ``make spares`` (clock of
+    configuration logic, whose registers are all on                groups nearest the FIFOs' ``cfg_clk`` halves     each spare flop and reach of
+    ``clk``: a fix adding a state bit there would take a           add a ``cfg_clk`` one                            the ``cfg_clk`` ones)
+    ``cfg_clk`` flop, and ``equiv`` and ``crossings``
+    would fail.
+37  A spare flop's scan, scan-enable and clock pins are   low      The check exempts those pins on flops; its bad   ``make spares-cases``
+    connected by design, so a check that every spare is            case connects a logic spare's output
+    tied and open fails about 70 times on a correct
+    layout, and a connected output looks like a chain
+    hop.
+38  No offset of a regular 20 um grid brings every        low      A column of groups on each channel's centre      ``make spares`` (reach from
+    channel cell within 20 um of a group: the best is 23           line, cells at most 18.4 um from its points      every function cell)
+    um.
+=== ===================================================== ======== ================================================ ==============================

@@ -364,6 +364,17 @@ stage inverts, and the chain lengths and order of the final netlist are in
 Shift is timed at 10 ns on both clocks, with 40% of the period outside the
 block on the scan ports.
 
+Spare cells
+-----------
+
+Every layout holds 65 groups of spare cells named ``spare_*`` (the
+specification's Spare cells section), placed and fixed inside the core. They
+have no port, so the abstract is unchanged by them: the LEF keeps its size,
+pins and obstructions, and the timing views gain no arc. The spare flops lie
+on the scan chains, so the chain lengths in ``scan_chains.txt`` grow by 67
+flops over all 17 chains. A later fix that uses spares changes only metal and
+via layers inside the block.
+
 Speed grade
 ===========
 

@@ -372,6 +372,101 @@ clock arrives more than about 240 ps after the mean would miss, so the base
 layout's clock tree must keep the lane registers within that of the mean
 arrival.
 
+Spare cells
+-----------
+
+Every layout carries spare cells, so that a functional fix made after the
+base layers are released changes only metal and via layers. They are placed
+and fixed before global placement, and placement, repair and legalization
+move around them. The late change starts from the routed base and keeps them;
+the speed grade builds them with the same scripts.
+
+A group holds the kinds below, all RVT. Logic spares are at drive x1 and the
+buffer at x4: the library's smallest drives (xp33) are barred from the flow,
+and one driving 20 um of wire at SS would take about 100 ps, more than the
+worst setup slack.
+
+=================================== ======= ===================================
+Cell                                Count   Use in a later fix
+=================================== ======= ===================================
+``NAND2x1``, ``NOR2x1``, ``INVx1``  2 each  gating, decode, inversion
+``AOI22x1``, ``OAI22x1``            1 each  2:1 select, enable into a register
+``XOR2x1``                          1       compare, parity, toggle
+``BUFx4``                           1       a longer wire or a higher fanout
+``SDFHx1`` on ``clk``               1       one new register bit
+``TIELOx1``, ``TIEHIx1``            1 each  hold every spare input
+``ICGx1`` on ``clk``                1 in 8  clocks the flops of about 8 groups
+``SDFHx1`` and ``ICGx1`` on         2 and 1 a register bit beside the FIFOs'
+``cfg_clk``                                 ``cfg_clk`` halves
+=================================== ======= ===================================
+
+Grid and reach
+~~~~~~~~~~~~~~
+
+The groups stand on three grids of equal steps of at least 20 um, each
+point at the centre of its step. East of the SRAM field the grid spans the
+logic from the field's halo to the core edge; the strip above the field takes
+that grid's rows; and each slice channel has a column of its own on its centre
+line, because a grid that ignored the channels left channel cells 23 um from
+the nearest group.
+
+================== ============================== ============== ======
+Grid               Span (um)                      Steps (um)     Groups
+================== ============================== ============== ======
+East of the field  135.38 x 144.99                6 x 7 of 22.56 42
+                                                  x 20.71
+Over the field     96.60 wide, rows above 113.89  4 x 2 of 24.15 8
+Slice channels     3 centre lines, 112.81 tall    5 of 22.56     15
+Total                                                            65
+================== ============================== ============== ======
+
+A cell is at most half a step from its grid's nearest point in each
+direction: 11.28 + 10.36 = 21.6 um east of the field, 12.08 + 10.36 = 22.4 um
+over it, and 7.11 + 11.28 = 18.4 um in a channel, whose cells lie within 7.11
+um of the centre line. A group's cells stand in two rows centred on its point,
+at most about 2 um from it, so every function cell lies within 24.5 um
+(Manhattan, centre to centre) of a spare of each kind. A grid of 20 um steps
+would take 74 groups and 112 um2, over the cell area goal below.
+
+The ``cfg_clk`` flops stand in the two groups of the lowest grid row nearest
+the mean position of the ``cfg_in`` pins, which draw the request FIFO's
+``cfg_clk`` half (its storage), and of ``cfg_out_valid`` and
+``cfg_out_ready``, which draw the response FIFO's (its read pointer and
+synchronizers; its storage is on ``clk``). The centroid of each FIFO's
+``cfg_clk`` registers must lie within the same 24.5 um of one. On the first
+layout with spares the mean of all ``cfg_out`` pins put the second flop 25.6
+um from the response FIFO's registers.
+
+Ties, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+Every spare logic input is tied to its group's tie cells (the NAND, NOR and
+inverter inputs low, the rest high, so that each tie cell drives about a dozen
+pins), and every spare logic output is left open. The logic spares and tie
+cells are held from repair. Each spare flop has D tied low and is stitched
+into the scan chains like any register, so the chain count, the shift test and
+the shift timing cover it; it has no reset, as no scan flop of the library
+has. Its clock comes through a spare clock gate with the enable tied low and
+the test enable on ``test_mode``, like every other gate of the block: in the
+functional mode it draws no clock power and has no clock, and in scan it
+shifts. A fix that uses one ties its gate's enable high in metal. The groups
+are split in halves across their longer side until each part has at most
+eight, and each part's gate stands in its group nearest the part's centre.
+
+Cells are named by the prefix ``spare_``, the group's grid point in whole
+microns and the kind, for example ``spare_109_011_nand2_1``, so that a fix
+finds the nearest free cell of a kind by query.
+
+Cost
+~~~~
+
+65 groups hold 857 cells of 98.1 um2 and 67 gated flops behind 10 spare clock
+gates, whose clock pins are the only spare sinks on the running trees. The
+goals stay as they are: 10,870 um2 of cells and 86.9 mW (88.4 mW in the late
+change); the spares are counted in both. The floorplan's utilization is set on
+the function cells, with the spares reported beside it. No mission target and
+no sign-off limit changes.
+
 Speed grade
 ===========
 
