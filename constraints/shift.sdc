@@ -36,6 +36,18 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_case_analysis 1 [get_ports test_mode]
 # Shift: every scan flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]
+# Spare clock gates, whose enables are tied low, are timed as open, as a
+# later fix that ties an enable high will use them. The timer takes the tied
+# enable as a constant that shuts the gate even with its test enable at 1,
+# which would leave the spare flops without a clock and the chain hops after
+# them without a launch in both modes. In shift the gates are open through
+# test_mode; in function they are shut and the spare flops feed only scan
+# inputs, so timing them adds paths and removes none. The netlist has no
+# spares before the layout's spare stage.
+set spare_enables [get_pins -quiet spare_*_icg*/ENA]
+if {[llength $spare_enables] > 0} {
+  set_case_analysis 1 $spare_enables
+}
 
 # ==============================================================================
 # Drivers and loads

@@ -95,81 +95,20 @@ proc read_constraints {} {
   }
 }
 
-# The spare flops are clocked through spare gates whose enable is tied low, so
-# in the functional mode they have no clock, and the scan inputs that follow
-# them on the chains have no launch. A pin counts as the spares' if its cell is
-# a spare, or if it is a scan input that a spare flop drives through buffers.
-proc spare_pin {name} {
-  if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin]} {
-    return 0
-  }
-  if {[string match ${::spare_prefix}* $inst_name]} {
-    return 1
-  }
-  set inst [[ord::get_db_block] findInst $inst_name]
-  if {$pin ne "SI" || $inst eq "NULL"} {
-    return 0
-  }
-  set net [[$inst findITerm SI] getNet]
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return 0
-    }
-    if {[string match ${::spare_prefix}* [$driver getName]]} {
-      return 1
-    }
-    set inputs {}
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend inputs $iterm
-      }
-    }
-    if {[llength $inputs] != 1} {
-      return 0
-    }
-    set net [[lindex $inputs 0] getNet]
-  }
-  return 0
-}
-
-# Every warning of check_setup fails the stage, but for unclocked pins and
-# unconstrained ends that are all the spares'.
 proc check_constraints {stage} {
   set report [file join $::flow_dir reports $stage.check_setup.rpt]
   file mkdir [file dirname $report]
   tee -file $report -quiet {check_setup -verbose}
-  set warnings {}
+  set counts {}
   set channel [open $report]
   while {[gets $channel line] >= 0} {
     if {[regexp $::message(setup_count) $line -> count what]} {
-      lappend warnings [list "$count $what" {}]
+      lappend counts "$count $what"
     } elseif {[regexp $::message(setup_warning) $line]} {
-      lappend warnings [list $line {}]
-    } elseif {[llength $warnings] > 0 && [string trim $line] ne ""} {
-      lset warnings end 1 [concat [lindex $warnings end 1] [list [string trim $line]]]
+      lappend counts $line
     }
   }
   close $channel
-  set counts {}
-  foreach warning $warnings {
-    lassign $warning what items
-    set spares 0
-    foreach item $items {
-      incr spares [spare_pin $item]
-    }
-    if {[llength $items] > 0 && $spares == [llength $items]
-        && [regexp $::message(setup_spares) $what]} {
-      puts "$stage: $what, all of them the spare flops' or behind them"
-    } else {
-      lappend counts $what
-    }
-  }
   if {[llength $counts] > 0} {
     puts [join $counts "\n"]
     error "check_setup is not clean after $stage, see $report"
