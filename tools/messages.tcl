@@ -7,7 +7,6 @@
 set ::message(unmatched)      {not found}
 set ::message(setup_count)    {^Warning: There (?:are|is) (\d+) (.*)\.$}
 set ::message(setup_warning)  {^Warning}
-set ::message(setup_spares)   {unclocked register|unconstrained endpoints}
 
 # Detailed router and antenna check
 set ::message(drc_count)      {(?i)number of violations\s*[=:]\s*(\d+)}
