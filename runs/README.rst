@@ -52,6 +52,11 @@ g56-p1      GDS, grade       +54.8   0      +8.0   1        0     10,886     ``g
 g56-r1      GDS, grade       +74.9   0      +9.1   1        0     10,785     ``grade56_1.rst``
 release-4   GDS, base, late  +63.3   0      +11.0  -        0     10,761     ``release_4.rst``
 release-4g  GDS, grade       +74.9   0      +9.1   1        0     10,785     ``release_4.rst``
+spares-1    GDS, sign-off    +85.5   0      +9.3   4        0     10,856     ``spares_1.rst``
+spares-g1   GDS, grade       +60.9   0      +12.1  6        -     -          ``spares_1.rst``
+spares-t1   GDS (trial)      +69.7   0      +12.1  12       -     -          ``spares_1.rst``
+spares-c1   GDS (trial)      +65.2   0      +12.1  5        -     -          ``spares_1.rst``
+spares-c2   GDS              +69.8   0      +12.1  4        -     -          ``spares_1.rst``
 =========== ================ ======= ====== ====== ======== ===== ========== ====================
 
 A dash means that the run stopped on another fault before that figure was
@@ -61,4 +66,6 @@ Placement slacks use ideal clocks and wires estimated from placement.
 The hold-e rows give the flow's own timing on the extracted wires. The g56
 rows are the 56 GS/s grade at 857.14 ps; its routed rows give sign-off's
 slacks. trace-1 timed both releases' base layouts again with sign-off's
-``slack`` check and gives release 1.2's figures.
+``slack`` check and gives release 1.2's figures. The spares rows are the
+layouts with spare cells; spares-1 gives sign-off's slacks, the others the
+flow's own timing on extracted wires.
