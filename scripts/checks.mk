@@ -153,6 +153,7 @@ CLOCK_TREE_SPEF        ?=
 CLOCK_TREE_WIRE_LAYER  ?= M5
 CLOCK_INSERTION_MAX_PS ?= 350
 CLOCK_SKEW_MAX_PS      ?= 80
+CLOCK_SPARE_ENABLES    ?= spare_*_icg*/ENA
 
 clock_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_, \
                AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
@@ -170,7 +171,7 @@ clock_env = CLOCK_DEF=$(CLOCK_TREE_DEF) CLOCK_SPEF=$(CLOCK_TREE_SPEF) CLOCK_SDC=
             CLOCK_SRAM_LIB=$(CHECK_SRAM_LIB) CLOCK_SRAM_MASTER=$(CHECK_SRAM) \
             CLOCK_PLATFORM=$(CHECK_PLATFORM) CLOCK_WIRE_LAYER=$(CLOCK_TREE_WIRE_LAYER) \
             CLOCK_INSERTION_MAX_PS=$(CLOCK_INSERTION_MAX_PS) CLOCK_SKEW_MAX_PS=$(CLOCK_SKEW_MAX_PS) \
-            CLOCK_THREADS=$(CHECK_THREADS) OPENROAD=$(CHECK_OPENROAD)
+            CLOCK_SPARE_ENABLES='$(CLOCK_SPARE_ENABLES)' CLOCK_THREADS=$(CHECK_THREADS) OPENROAD=$(CHECK_OPENROAD)
 
 # Without a SPEF, clock wires are estimated as on the layer that the layout
 # estimates its tree on.
