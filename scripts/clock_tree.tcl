@@ -93,6 +93,21 @@ foreach sram $srams {
 }
 set sinks [lsort -unique $sinks]
 
+# The spare flops behind the shut spare gates have no clock here, and leave
+# the count; any other clock pin without a clock still fails below.
+set shut 0
+set clocked {}
+foreach pin $sinks {
+  if {[llength [get_property $pin clocks]] == 0
+      && [string match [input CLOCK_SPARE_FLOPS] [get_full_name [get_cells -of_objects $pin]]]} {
+    incr shut
+  } else {
+    lappend clocked $pin
+  }
+}
+set sinks $clocked
+puts "clock-tree: $corner $shut spare flops behind shut gates left out"
+
 # ==============================================================================
 # Insertion delay and skew
 # ==============================================================================
