@@ -7,7 +7,7 @@ andernach_tpl-base,cell_area_um2,10870.2
 andernach_tpl-base,core_area_um2,33635.4
 andernach_tpl-base,die_area_um2,34454.3
 andernach_tpl-base,excepted_endpoints,6456
-andernach_tpl-base,exceptions,32
+andernach_tpl-base,exceptions,34
 andernach_tpl-base,hold_slack_ns,0.008687
 andernach_tpl-base,max_delays_ns,14.9412
 andernach_tpl-base,period_ns,0.94117
@@ -20,34 +20,34 @@ andernach_tpl-eco,bench_latency_cycles,10
 andernach_tpl-eco,bench_samples_per_cycle,48
 andernach_tpl-eco,bench_window_end_ns,2780.79
 andernach_tpl-eco,bench_window_start_ns,1276.13
-andernach_tpl-eco,cell_area_um2,10870.2
+andernach_tpl-eco,cell_area_um2,10867.4
 andernach_tpl-eco,core_area_um2,33635.4
 andernach_tpl-eco,die_area_um2,34454.3
-andernach_tpl-eco,eco_cells_changed,0
+andernach_tpl-eco,eco_cells_changed,1
 andernach_tpl-eco,excepted_endpoints,6456
-andernach_tpl-eco,exceptions,32
-andernach_tpl-eco,hold_slack_ns,0.007223
+andernach_tpl-eco,exceptions,34
+andernach_tpl-eco,hold_slack_ns,0.009275
 andernach_tpl-eco,max_delays_ns,14.9412
 andernach_tpl-eco,period_ns,0.94117
-andernach_tpl-eco,power_mw,88.4687
-andernach_tpl-eco,setup_slack_ns,0.0717
+andernach_tpl-eco,power_mw,88.3165
+andernach_tpl-eco,setup_slack_ns,0.074428
 andernach_tpl-eco,synth_cells,57183
-andernach_tpl-eco,timed_endpoints,60317
-andernach_tpl-eco,wire_length_um,776064
+andernach_tpl-eco,timed_endpoints,60451
+andernach_tpl-eco,wire_length_um,788041
 andernach_tpl_grade56,bench_latency_cycles,10
 andernach_tpl_grade56,bench_samples_per_cycle,48
 andernach_tpl_grade56,bench_window_end_ns,2573.7
 andernach_tpl_grade56,bench_window_start_ns,1203.36
-andernach_tpl_grade56,cell_area_um2,10784.5
+andernach_tpl_grade56,cell_area_um2,10814.1
 andernach_tpl_grade56,core_area_um2,33635.4
 andernach_tpl_grade56,die_area_um2,34454.3
 andernach_tpl_grade56,excepted_endpoints,6456
-andernach_tpl_grade56,exceptions,32
-andernach_tpl_grade56,hold_slack_ns,0.009052
+andernach_tpl_grade56,exceptions,34
+andernach_tpl_grade56,hold_slack_ns,0.005323
 andernach_tpl_grade56,max_delays_ns,14.8571
 andernach_tpl_grade56,period_ns,0.85714
-andernach_tpl_grade56,power_mw,95.3544
-andernach_tpl_grade56,setup_slack_ns,0.074883
+andernach_tpl_grade56,power_mw,95.1963
+andernach_tpl_grade56,setup_slack_ns,0.065188
 andernach_tpl_grade56,synth_cells,56678
-andernach_tpl_grade56,timed_endpoints,60317
-andernach_tpl_grade56,wire_length_um,712138
+andernach_tpl_grade56,timed_endpoints,60451
+andernach_tpl_grade56,wire_length_um,720708
