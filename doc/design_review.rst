@@ -175,16 +175,15 @@ No. Failing case                                          Severity Fix          
 Spare cells
 ===========
 
-The spare-cell part of the plan was read against the requirements and the
-built design by one reviewer who had no part in it. The table gives the five
-findings, the fix that the specification's Spare cells section carries, and
-the check or run that covers each.
+The design review's spare-cell part gave the five findings below. The table
+gives each with the fix that the specification's Spare cells section carries
+and the check or run that covers it.
 
 === ===================================================== ======== ================================================ ==============================
 No. Failing case                                          Severity Fix                                              Covered by
 === ===================================================== ======== ================================================ ==============================
-34  Spares at the library's smallest drive are xp33       high     Logic spares at drive x1 and the buffer at x4,   ``make spares`` (kinds and
-    cells, which synthesis and repair bar. One driving             98.1 um2 for 65 groups                           masters of every group);
+34  Spares at the library's smallest drive are xp33       high     Logic spares at drive x1 and the buffer at x4,   ``make check-spares`` (kinds
+    cells, which synthesis and repair bar. One driving             98.1 um2 for 65 groups                           and masters of every group);
     20 um of M2 and M3 (about 4 fF) takes 99 ps and 180                                                             sign-off ``electrical`` and
     ps of slew at SS, more than the setup slack; a                                                                  ``slack`` of the fix that uses
     second cell of a kind from the next group, 40 um                                                                them, which is not yet made
@@ -194,17 +193,17 @@ No. Failing case                                          Severity Fix          
     of 88.4 mW; raising the goal gives away the                    test enable on ``test_mode``. The goals stay     late change; ``make
     recovery.                                                                                                       scan-shift`` through every
                                                                                                                     chain
-36  The plan put ``cfg_clk`` spare flops beside the       medium   Every group has a ``clk`` flop; only the two     ``make spares`` (clock of
-    configuration logic, whose registers are all on                groups nearest the FIFOs' ``cfg_clk`` halves     each spare flop and reach of
-    ``clk``: a fix adding a state bit there would take a           add a ``cfg_clk`` one                            the ``cfg_clk`` ones)
+36  The plan put ``cfg_clk`` spare flops beside the       medium   Every group has a ``clk`` flop; only the two     ``make check-spares`` (clock
+    configuration logic, whose registers are all on                groups nearest the FIFOs' ``cfg_clk`` halves     of each spare flop and reach
+    ``clk``: a fix adding a state bit there would take a           add a ``cfg_clk`` one                            of the ``cfg_clk`` ones)
     ``cfg_clk`` flop, and ``equiv`` and ``crossings``
     would fail.
-37  A spare flop's scan, scan-enable and clock pins are   low      The check exempts those pins on flops; its bad   ``make spares-cases``
+37  A spare flop's scan, scan-enable and clock pins are   low      The check exempts those pins on flops; its bad   ``make check-spares-cases``
     connected by design, so a check that every spare is            case connects a logic spare's output
     tied and open fails about 70 times on a correct
     layout, and a connected output looks like a chain
     hop.
-38  No offset of a regular 20 um grid brings every        low      A column of groups on each channel's centre      ``make spares`` (reach from
-    channel cell within 20 um of a group: the best is 23           line, cells at most 18.4 um from its points      every function cell)
+38  No offset of a regular 20 um grid brings every        low      A column of groups on each channel's centre      ``make check-spares`` (reach
+    channel cell within 20 um of a group: the best is 23           line, cells at most 18.4 um from its points      from every function cell)
     um.
 === ===================================================== ======== ================================================ ==============================
