@@ -7,8 +7,9 @@ Andernach-TPL runs
 Each run that decided something has a record in this folder. The table lists
 every run of the base revision and of the late change. The sign-off runs are
 recorded in ``signoff_base.rst`` and ``signoff_eco.rst``, and the release runs
-of both in ``release_1.rst``, ``release_2.rst``, ``release_3.rst`` and ``release_4.rst``. Slacks are at SS in ps, hold at FF, and overflow
-is the global router's count of gcell edges over their reserve.
+of both in ``release_1.rst``, ``release_2.rst``, ``release_3.rst``,
+``release_4.rst`` and ``release_5.rst``. Slacks are at SS in ps, hold at FF,
+and overflow is the global router's count of gcell edges over their reserve.
 
 Run table
 =========
@@ -57,6 +58,8 @@ spares-g1   GDS, grade       +60.9   0      +12.1  6        -     -          ``s
 spares-t1   GDS (trial)      +69.7   0      +12.1  12       -     -          ``spares_1.rst``
 spares-c1   GDS (trial)      +65.2   0      +12.1  5        -     -          ``spares_1.rst``
 spares-c2   GDS              +69.8   0      +12.1  4        -     -          ``spares_1.rst``
+release-5   GDS, base, late  +74.4   0      +9.3   4        0     10,867     ``release_5.rst``
+release-5g  GDS, grade       +65.2   0      +5.3   14       0     10,814     ``release_5.rst``
 =========== ================ ======= ====== ====== ======== ===== ========== ====================
 
 A dash means that the run stopped on another fault before that figure was
