@@ -5,22 +5,24 @@ Andernach-TPL integration notes
 .. sectnum::
 
 Andernach-TPL is delivered as one hard block, ``andernach_tpl``, placed twice
-on the die, once for each channel. It comes in two revisions with the same
-netlist and the same cells in the same places. The late revision moves the
-twelve lanes to the east half of the north edge, reroutes their wires and
-tightens the lane and slice budgets. A 56 GS/s speed grade builds the base
-revision's RTL at a faster clock, with the base's abstract. This note gives what the top level must
-provide and what it can rely on in each revision. The pins and their
-behaviour are specified in Andernach-TPL interface, and the design in
-Andernach-TPL block specification.
+on the die, once for each channel. It comes in two revisions whose cells
+stand in the same places. The late revision moves the twelve lanes to the
+east half of the north edge, reroutes their wires, tightens the lane and
+slice budgets and adds one hold buffer at a slice input register. A 56 GS/s
+speed grade builds the base revision's RTL at a faster clock, with the base's
+abstract. This note gives what the top level must provide and what it can
+rely on in each revision. The pins and their behaviour are specified in
+Andernach-TPL interface, and the design in Andernach-TPL block
+specification.
 
-Every figure below comes from the release run of version 1.2, recorded in the
-run record "Release 1.2". It ran the whole sign-off of each revision:
-``andernach_tpl-base`` for the base and ``andernach_tpl-eco`` for the late
-revision. The release run of version 1.3 rebuilt the same layouts and gave the
-same sign-off figures, and added the 56 GS/s speed grade of section Speed
-grade. The same runs fill the views folders. The figures of run views-1,
-recorded in the run record "Views 1", come from release 1.0's data.
+Every figure below comes from the release run of version 1.4, recorded in the
+run record "Release 1.4". It ran the whole sign-off of each revision and of
+the 56 GS/s speed grade of section Speed grade: ``andernach_tpl-base`` for
+the base, ``andernach_tpl-eco`` for the late revision and
+``andernach_tpl_grade56`` for the grade. Its layouts carry the spare cells of
+section Spare cells and differ from those of releases 1.2 and 1.3. The same
+runs fill the views folders. The figures of run views-1, recorded in the run
+record "Views 1", come from release 1.0's data.
 
 Views
 =====
@@ -123,7 +125,7 @@ arrivals, so the resolved delay is the delay plus that arrival at an input and
 the delay less it at an output. The header of each file gives the arrivals.
 The router's own timer reads the reference pin of an output otherwise, from
 the early arrival for ``-max`` with credit for the clock path shared with the
-reference register, which makes every output budget 22.0 to 23.5 ps tighter
+reference register, which makes every output budget 24.4 to 24.7 ps tighter
 at SS than sign-off found it. The resolved files carry sign-off's reading.
 
 The check of the resolved files times the flat layout with each of them.
@@ -155,25 +157,25 @@ more slack than flat timing, a quarter of the 8 ps hold uncertainty, and may
 fall short by at most 1% of the period of the ports' clock: 10 ps on the
 ``clk`` ports and 40 ps on the configuration ports, which run on ``cfg_clk``.
 The table gives the largest difference, view less flat, over the three
-corners, in the views of release 1.2 and, for comparison, in run views-1 on
+corners, in the views of release 1.4 and, for comparison, in run views-1 on
 the layouts of release 1.0.
 
 =========== ============== ============== ============== ==============
-Group       Base, 1.2      Late, 1.2      Base, views-1  Late, views-1
+Group       Base, 1.4      Late, 1.4      Base, views-1  Late, views-1
 =========== ============== ============== ============== ==============
-Slices      -0.88 ps       -0.88 ps       -1.06 ps       -1.06 ps
-Lanes       -0.70 ps       -0.65 ps       -0.70 ps       -0.67 ps
-Cfg         -13.98 ps      -14.06 ps      -5.98 ps       -6.04 ps
-SYSREF      -0.20 ps       -0.21 ps       -0.21 ps       -0.21 ps
-Scan        -0.65 ps       -0.66 ps       -0.66 ps       -0.66 ps
+Slices      -1.37 ps       -1.37 ps       -1.06 ps       -1.06 ps
+Lanes       -0.72 ps       -0.67 ps       -0.70 ps       -0.67 ps
+Cfg         -17.60 ps      -17.90 ps      -5.98 ps       -6.04 ps
+SYSREF      -0.19 ps       -0.20 ps       -0.21 ps       -0.21 ps
+Scan        -0.75 ps       -0.75 ps       -0.66 ps       -0.66 ps
 =========== ============== ============== ============== ==============
 
-The views of release 1.2 are optimistic by at most 0.66 ps, at slice holds.
+The views of release 1.4 are optimistic by at most 1.19 ps, at slice holds.
 The larger differences in the configuration group are pessimistic: the
 crossing into ``cfg_out_data`` carries the block's clock latency inside the
-view's arc, where the block bounds it without (``cfg_out_data[1]`` at FF,
-+1,947 ps through the view against +1,961 ps flat), and the hold of
-``cfg_in_valid`` comes out 2.2 to 5.2 ps short. The configuration ports were
+view's arc, where the block bounds it without (``cfg_out_data[3]`` at FF,
++1,943 ps through the view against +1,961 ps flat), and the hold of
+``cfg_in_valid`` comes out 2.4 to 5.3 ps short. The configuration ports were
 first held to the 10 ps of the ``clk`` ports, which the views of release 1.2
 broke by 4 ps on that crossing. The release 1.0 views, written with the
 layout flow's own parasitics, were up to 8.1 ps optimistic in the base and
@@ -274,18 +276,18 @@ clock pin to its registers. The specification bounds the insertion to at most
 =========== ======= ============================ ============================
 Clock       Corner  Base, ``andernach_tpl-base`` Late, ``andernach_tpl-eco``
 =========== ======= ============================ ============================
-``clk``     SS      212.9 ps                     213.7 ps
-``clk``     TT      167.9 ps                     168.5 ps
-``clk``     FF      144.8 ps                     145.3 ps
-``cfg_clk`` SS      63.7 ps                      63.7 ps
-``cfg_clk`` TT      49.4 ps                      49.4 ps
-``cfg_clk`` FF      42.3 ps                      42.3 ps
+``clk``     SS      225.9 ps                     226.6 ps
+``clk``     TT      177.5 ps                     178.1 ps
+``clk``     FF      152.6 ps                     153.0 ps
+``cfg_clk`` SS      101.3 ps                     101.3 ps
+``cfg_clk`` TT      77.5 ps                      77.5 ps
+``cfg_clk`` FF      65.1 ps                      65.1 ps
 =========== ======= ============================ ============================
 
-The registers on port paths lie within 10.4 ps of the mean in the base and
-12.4 ps in the late revision, at every corner, against a limit of 5% of the
+The registers on port paths lie within 12.6 ps of the mean in the base and
+11.8 ps in the late revision, at every corner, against a limit of 5% of the
 period (47.1 ps). The mean therefore stands for each of them. The clock skew
-over all registers is 23.2 ps in both runs.
+over all registers is 25.7 ps in both runs.
 
 Port budgets
 ------------
@@ -298,15 +300,15 @@ the same mean arrival, for hold.
 =========================================== ========= ================ ================ ============ ============
 Ports                                       Clock     Base             Late revision    Slack, base  Slack, late
 =========================================== ========= ================ ================ ============ ============
-``slice_data``                              ``clk``   42% (395.3 ps)   50% (470.6 ps)   +277.6 ps    +201.3 ps
-``sysref``                                  ``clk``   45% (423.5 ps)   45% (423.5 ps)   +262.5 ps    +261.6 ps
-``lane_*``                                  ``clk``   40% (376.5 ps)   48% (451.8 ps)   +282.3 ps    +167.9 ps
-``scan_in``, ``scan_out`` 0 to 15           ``clk``   40% (376.5 ps)   40% (376.5 ps)   +278.5 ps    +277.5 ps
+``slice_data``                              ``clk``   42% (395.3 ps)   50% (470.6 ps)   +290.1 ps    +214.0 ps
+``sysref``                                  ``clk``   45% (423.5 ps)   45% (423.5 ps)   +262.0 ps    +261.7 ps
+``lane_*``                                  ``clk``   40% (376.5 ps)   48% (451.8 ps)   +256.0 ps    +133.9 ps
+``scan_in``, ``scan_out`` 0 to 15           ``clk``   40% (376.5 ps)   40% (376.5 ps)   +227.2 ps    +216.2 ps
 ``cfg_in_data``, ``cfg_in_valid``,          ``cfg``   45% (1.8 ns)     45% (1.8 ns)     +1.63 ns     +1.63 ns
 ``cfg_out_ready``
 ``cfg_out_data``, ``cfg_out_valid``,        ``cfg``   45% (1.8 ns)     45% (1.8 ns)     +1.63 ns     +1.63 ns
 ``cfg_in_ready``
-``scan_in``, ``scan_out`` 16                ``cfg``   40% (1.6 ns)     40% (1.6 ns)     +2.18 ns     +2.18 ns
+``scan_in``, ``scan_out`` 16                ``cfg``   40% (1.6 ns)     40% (1.6 ns)     +2.19 ns     +2.19 ns
 =========================================== ========= ================ ================ ============ ============
 
 In scan shift both clocks run at 10 ns, and every port has 40% of the period
@@ -321,7 +323,7 @@ path starts at ``cfg_in_data``, so its own slack is not given.
 Power and IR drop
 =================
 
-The block draws 86.8 mW in the base and 88.3 mW in the late revision at TT in
+The block draws 86.7 mW in the base and 88.3 mW in the late revision at TT in
 the testbench's sustained workload, of which 36.2 mW is the 24 SRAMs at the
 specification's 1.5 mW each. At 0.7 V each copy therefore draws 124 mA in
 the base and 126 mA in the late revision.
@@ -335,12 +337,12 @@ die, if the die holds the cells to the same limit.
 ======= =================== =================== ================ ================
 Rail    Base                Late revision       Left, base       Left, late
 ======= =================== =================== ================ ================
-VDD     1.35% (9.5 mV)      1.47% (10.3 mV)     1.15% (8.0 mV)   1.03% (7.2 mV)
-VSS     1.16% (8.1 mV)      1.16% (8.1 mV)      1.34% (9.4 mV)   1.34% (9.4 mV)
+VDD     1.32% (9.3 mV)      1.47% (10.3 mV)     1.18% (8.2 mV)   1.03% (7.2 mV)
+VSS     1.00% (7.0 mV)      1.09% (7.6 mV)      1.50% (10.5 mV)  1.41% (9.9 mV)
 ======= =================== =================== ================ ================
 
-The worst VDD point of the late revision is a lane output buffer by the east
-edge, at x 232.74 and y 99.09 um. The power and the IR drop rest on the
+The worst VDD point of both revisions is a lane register by the east edge,
+at x 230.99 and y 97.47 um. The power and the IR drop rest on the
 SRAMs' typical-only view and the specification's SRAM power, so both are
 estimates.
 
@@ -385,19 +387,19 @@ pin's name, direction, layer and rectangle (``make GRADE=grade56
 lef-compare``: 1,380 pins and 1,424 pin rectangles, no difference), so either
 places in the same spot with the same top-level routing. The late change
 exists only for the base clock. The figures below come from the grade's
-sign-off run ``andernach_tpl_grade56`` of the kept layout, run r1 in the run
-record Speed grade 1, against the base's of release 1.2.
+sign-off run ``andernach_tpl_grade56`` in the release run of version 1.4,
+against the base's of the same run.
 
 The top level balances ``clk`` to the grade's own insertion delay, which is
-within 6 ps of the base's.
+within 3 ps of the base's.
 
 =========== ======= =================== ===================
 Clock       Corner  Base                56 GS/s grade
 =========== ======= =================== ===================
-``clk``     SS      212.9 ps            218.5 ps
-``clk``     TT      167.9 ps            172.3 ps
-``clk``     FF      144.8 ps            148.7 ps
-``cfg_clk`` SS      63.7 ps             64.5 ps
+``clk``     SS      225.9 ps            228.8 ps
+``clk``     TT      177.5 ps            179.9 ps
+``clk``     FF      152.6 ps            154.6 ps
+``cfg_clk`` SS      101.3 ps            98.6 ps
 =========== ======= =================== ===================
 
 The port budgets are the base's shares of the shorter period. The table gives
@@ -410,34 +412,35 @@ period that neither the budget nor the slack takes.
 Ports               Budget, base   Budget, grade  Slack, base  Slack, grade Inside, base Inside,
                                                                                          grade
 =================== ============== ============== ============ ============ ============ ============
-``slice_data``      42% (395.3 ps) 42% (360.0 ps) +277.6 ps    +235.1 ps    240.3 ps     234.0 ps
-``sysref``          45% (423.5 ps) 45% (385.7 ps) +262.5 ps    +237.3 ps    227.2 ps     206.1 ps
-``lane_*``          40% (376.5 ps) 40% (342.9 ps) +282.3 ps    +208.8 ps    254.4 ps     277.4 ps
+``slice_data``      42% (395.3 ps) 42% (360.0 ps) +290.1 ps    +259.0 ps    227.8 ps     210.1 ps
+``sysref``          45% (423.5 ps) 45% (385.7 ps) +262.0 ps    +258.1 ps    227.7 ps     185.3 ps
+``lane_*``          40% (376.5 ps) 40% (342.9 ps) +256.0 ps    +214.5 ps    280.7 ps     271.7 ps
 =================== ============== ============== ============ ============ ============ ============
 
-The worst lane port of the grade is ``lane_frame_count``. ``lane_data``
-keeps +232.8 ps, 253.4 ps inside, within 1 ps of the base's lanes, and the
-slice inputs take 6 ps less than in the base. The frame count and ``sysref``
-paths are single registers that placement and repair set down differently in
-the two layouts, 23 ps slower and 21 ps faster. Hold at FF is
-+9.1 ps at the slice inputs and +42.9 ps or more at the lane outputs, with an
-external minimum delay of 0 as in the base. The configuration and scan ports
-have the base's budgets on their own clocks. The timing views of the grade
-were checked against flat timing as the base's were: at most 0.71 ps
-optimistic (a slice hold at FF) and at most 8.4 ps pessimistic
-(``cfg_out_data[2]`` at FF).
+The worst lane port of the grade is ``lane_frame_count``, while in the base
+it is ``lane_data``. ``lane_data`` keeps +254.6 ps in the grade, 231.6 ps
+inside, 49 ps less than in the base. The register of ``lane_frame_count[3]``
+is placed at x 123.1 um in the grade and at 226.5 um in the base, both by the
+south edge, and its path to the east edge takes 271.7 ps inside against
+169.5 ps in the base. The slice inputs take 18 ps less than in the base and
+``sysref`` 42 ps less. Hold at FF is +5.3 ps at the slice inputs and +50.8 ps
+or more at the lane outputs, with an external minimum delay of 0 as in the
+base. The configuration and scan ports have the base's budgets on their own
+clocks. The timing views of the grade were checked against flat timing as the
+base's were: at most 0.82 ps optimistic (a slice hold at SS) and at most
+1.03 ps pessimistic (a slice setup at SS).
 
-The grade draws 95.4 mW at TT in the testbench's workload at its clock,
-against 86.8 mW in the base, of which 39.8 mW is the 24 SRAMs at 1.65 mW each.
+The grade draws 95.2 mW at TT in the testbench's workload at its clock,
+against 86.7 mW in the base, of which 39.8 mW is the 24 SRAMs at 1.65 mW each.
 At 0.7 V that is 136 mA. Its static IR drop leaves the die less on VDD.
 
 ======= =================== =================== ================ ================
 Rail    Base                56 GS/s grade       Left, base       Left, grade
 ======= =================== =================== ================ ================
-VDD     1.35% (9.5 mV)      1.96% (13.7 mV)     1.15% (8.0 mV)   0.54% (3.8 mV)
-VSS     1.16% (8.1 mV)      1.47% (10.3 mV)     1.34% (9.4 mV)   1.03% (7.2 mV)
+VDD     1.32% (9.3 mV)      1.55% (10.8 mV)     1.18% (8.2 mV)   0.95% (6.7 mV)
+VSS     1.00% (7.0 mV)      1.15% (8.0 mV)      1.50% (10.5 mV)  1.35% (9.5 mV)
 ======= =================== =================== ================ ================
 
 The grade's worst VDD point is a clock leaf buffer beside the SRAM field, at x
-23.49 and y 81.81 um. The reset minimum stays 16 ``cfg_clk`` cycles, which is
+23.76 and y 54.27 um. The reset minimum stays 16 ``cfg_clk`` cycles, which is
 75 ``clk`` cycles of the grade.

@@ -467,6 +467,19 @@ change); the spares are counted in both. The floorplan's utilization is set on
 the function cells, with the spares reported beside it. No mission target and
 no sign-off limit changes.
 
+The table gives the cost measured in the release run of version 1.4, whose
+power is at TT in the testbench's sustained workload.
+
+============================ ====================================================
+Item                         Spare cells
+============================ ====================================================
+Cells                        857 (1.2% of the placed cells)
+Area                         98.1 um2 (0.9% of the cell area)
+Clock sinks                  10 clock gate pins, 9 on ``clk``, 1 on ``cfg_clk``
+Power, base                  3.4 uW at 1.0625 GHz, 3.3 uW of it in the nine ``clk`` gates
+Power, 56 GS/s grade         3.8 uW at 1.1667 GHz
+============================ ====================================================
+
 Speed grade
 ===========
 
