@@ -20,6 +20,13 @@ synthesize = rm -rf $(1)/stages && env SYNTH_TOP='$(TOP)' SYNTH_DIR='$(1)' SYNTH
              $(SYNTH) --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 \
              || { grep -E 'ERROR|FLOW-04|SDC-' $(1)/synth.log | tail -n 20; exit 1; }
 
+# $(call synthesize_patch,SOURCE,TOP,NETLIST,CELLS)
+# A metal-fix patch in the given cells alone, from the slow corner's views
+synthesize_patch = env PATCH_TOP='$(2)' PATCH_NETLIST='$(3)' PATCH_LIBS='$(SLOW_LIBS)' PATCH_KINDS='$(4)' \
+                       PATCH_FILE='$(1)' \
+                   $(SYNTH) --run-record $(3).json tools/patch_synth.tcl > $(3).log 2>&1 \
+                   || { grep -E 'ERROR' $(3).log | tail -n 20; exit 1; }
+
 # ==============================================================================
 # Layout
 # ==============================================================================
