@@ -157,16 +157,79 @@ frame after a reset is number 0. It starts no later than 16 cycles after
 ``rst_n`` rises, and until then ``lane_frame_start``, ``lane_frame_count`` and
 ``lane_valid`` are 0.
 
-``sysref`` is captured on every ``clk`` edge. When it is captured high on edge
-``s`` after being captured low on edge ``s - 1``, the frames restart. The
-capture before the first edge after a reset counts as low. The lane
-cycle loaded on edge ``s + 9`` is then a frame start with number 0. This is
-the lane cycle whose samples, at a delay of 0, were captured on edge ``s``.
-The frame that was running ends early. A ``sysref`` that stays high restarts
-the frames once. A restart that falls on the cycle of a regular frame start gives a single
-frame start, numbered 0. A table set waiting for a frame start takes the
-restarted one. ``STATUS.SYSREF_SEEN`` is set by the first restart after a
-reset.
+``sysref`` is captured on every ``clk`` edge. A rising edge is captured on
+edge ``s`` when ``sysref`` is captured high on edge ``s`` after being captured
+low on edge ``s - 1``. The capture before the first edge after a reset counts
+as low, and a ``sysref`` that stays high gives one rising edge. Whether a
+captured rising edge restarts the frames is set by ``SYSREF_CTRL.MODE``
+(section 3.1). When it does, the lane cycle loaded on edge ``s + 9`` is a
+frame start with number 0. This is the lane cycle whose samples, at a delay
+of 0, were captured on edge ``s``. The frame that was running ends early. A
+restart that falls on the cycle of a regular frame start gives a single frame
+start, numbered 0. A table set waiting for a frame start takes the restarted
+one. ``STATUS.SYSREF_SEEN`` is set by the first restart that is taken after a
+reset, so an edge that the mode ignores does not set it.
+
+SYSREF modes
+------------
+
+``SYSREF_CTRL`` selects which captured rising edges restart the frames. A
+system whose clock chip sends SYSREF as a periodic or gapped train uses MODE 1
+or 2, so that the frame number runs on once the link is aligned.
+
+==== =========================================================================
+MODE Captured rising edges that restart the frames
+==== =========================================================================
+0    every one (the reset value, and the only behaviour of release 1.4)
+1    only the first one after the one-shot is armed; that restart disarms it
+2, 3 none
+==== =========================================================================
+
+The one-shot is armed or disarmed only when a table set from a write packet
+that wrote ``SYSREF_CTRL`` becomes active. It is then armed if that set's
+MODE is 1 and disarmed otherwise. A set from a packet that did not write
+``SYSREF_CTRL`` leaves the arming as it is, so a write of a trim or a table
+never re-arms the one-shot. Writing MODE 1 again re-arms it.
+``STATUS.SYSREF_ARMED`` shows the arming.
+
+A rising edge captured on edge ``s`` is judged by the MODE and the arming in
+force for the lane cycle loaded on edge ``s + 8``, the cycle before the frame
+start that the edge would make. A table set that becomes active at a lane
+frame start loaded on edge ``s + 8`` or earlier therefore judges the edge,
+and one that becomes active later does not. The table below gives the outcome
+of each case in which an edge and a change of the setting meet.
+
++------------------------------------------+------------------------------------------------+
+| Case                                     | Outcome                                        |
++==========================================+================================================+
+| An edge whose frame start is the one     | The old setting judges the edge. The new MODE  |
+| that brings in a set that arms or        | and arming are in force from that frame start  |
+| disarms (the edge's own restart, or a    | on. A set that arms leaves the one-shot armed  |
+| regular frame start in the same cycle)   | even when the old setting took the edge as its |
+|                                          | one-shot.                                      |
++------------------------------------------+------------------------------------------------+
+| An edge while a write of ``SYSREF_CTRL`` | The old setting judges the edge. If it         |
+| waits for its frame start                | restarts the frames, that restart is the frame |
+|                                          | start that brings the write in.                |
++------------------------------------------+------------------------------------------------+
+| ``sysref`` held high across an arming    | No restart, since no rising edge is captured.  |
+|                                          | The one-shot stays armed until ``sysref`` is   |
+|                                          | captured low and then high.                    |
++------------------------------------------+------------------------------------------------+
+| ``cfg_rst_n`` alone after the last       | The set is applied whole at its frame start,   |
+| payload word of a write of               | MODE and arming included. Its response is      |
+| ``SYSREF_CTRL`` and before its frame     | lost.                                          |
+| start                                    |                                                |
++------------------------------------------+------------------------------------------------+
+| ``cfg_rst_n`` alone before the last      | Nothing of the write takes effect. MODE and    |
+| payload word of that write               | the arming are unchanged.                      |
++------------------------------------------+------------------------------------------------+
+| ``rst_n``                                | MODE 0 and disarmed. A set waiting for its     |
+|                                          | frame start is dropped.                        |
++------------------------------------------+------------------------------------------------+
+
+The restart that follows the release of ``rst_n`` (the first frame after a
+reset) does not come from ``sysref`` and is made in every mode.
 
 Configuration streams
 =====================
@@ -227,6 +290,10 @@ gives the status.
    in a write: UNMAPPED.
 4. Otherwise OK.
 
+A read of any range within 0x0000 to 0x0005 and a write of any range within
+0x0002 to 0x0005 are therefore OK, and a write that covers ``ID`` or
+``STATUS`` is UNMAPPED.
+
 A rejected header writes nothing, and its response is sent at once. Words with
 bit 31 at 0 that follow it are discarded without notice until the next header.
 Words with bit 31 at 0 that arrive where a header is expected are discarded
@@ -267,10 +334,11 @@ write and read as 0. Every address not listed is unmapped.
 Address       Name             Bits  Type  Reset and function
 ============= ================ ===== ===== ==================================================
 0x0000        ``ID``           31    RO    0x00A7_0C18 (lanes 0x0C, slices 0x18)
-0x0001        ``STATUS``       2     RO    bit 0 LANES_VALID, bit 1 SYSREF_SEEN, reset 0
+0x0001        ``STATUS``       3     RO    bit 0 LANES_VALID, bit 1 SYSREF_SEEN, bit 2 SYSREF_ARMED, reset 0
 0x0002        ``FACTOR``       2     RW    0, interleave factor (section 2.1)
 0x0003        ``SLICE_MASK``   24    RW    0xFF_FFFF, bit s enables slice s
 0x0004        ``FRAME_LEN``    16    RW    256, frame length in cycles, at least 8
+0x0005        ``SYSREF_CTRL``  2     RW    0, bits 1:0 MODE (section 3.1)
 0x0100-0x0117 ``DELAY[s]``     7     RW    0, skew-buffer delay of slice s in cycles
 0x0200-0x0217 ``TRIM[s]``      10    RW    0, offset trim of slice s, two's complement
 0x0300-0x032F ``POSITION[p]``  6     RW    source sample of position p
@@ -280,11 +348,18 @@ The reset value of ``POSITION[p]`` is ``2 (p mod 24) + p / 24``, which places
 sample 0 of every slice in positions 0 to 23 and sample 1 in positions 24 to
 47. ``STATUS.LANES_VALID`` is 1 when no hold-off is running.
 ``STATUS.SYSREF_SEEN`` is 1 after the first ``sysref`` restart since ``rst_n``
-was last released. A read samples both bits in the ``clk`` domain once the
+was last released, and ``STATUS.SYSREF_ARMED`` is 1 while the one-shot of
+MODE 1 is armed. A read samples the three bits in the ``clk`` domain once the
 response word ahead of the ``STATUS`` word has entered the 8-word response
 FIFO, and the value lags the change that it reports by at most 16 ``clk``
 cycles. A ``STATUS`` word that then waits for room in that FIFO keeps its
 value, however long ``cfg_out_ready`` stays low.
+
+``SYSREF_CTRL`` and ``STATUS.SYSREF_ARMED`` exist in the base and late
+revisions from release 1.5 on, whose layouts carry the SYSREF modes fix. In
+the release 1.4 layouts and in the 56 GS/s speed grade, address 0x0005 is
+unmapped, ``STATUS`` bit 2 reads 0 and every captured rising edge of
+``sysref`` restarts the frames, as with MODE 0.
 
 Resets
 ======
@@ -301,6 +376,7 @@ Logic                                ``rst_n``              ``cfg_rst_n``
 ==================================== ====================== ======================
 Skew buffers, pipeline, lanes        cleared                runs on
 Active tables, shadow, apply         set to reset values    runs on, shadow reloaded
+``SYSREF_CTRL`` and its one-shot     MODE 0, disarmed       runs on
 Frame counter, ``STATUS``            cleared                runs on
 Packet engine, FIFOs, responses      cleared                cleared
 ==================================== ====================== ======================
