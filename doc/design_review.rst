@@ -185,8 +185,8 @@ No. Failing case                                          Severity Fix          
 34  Spares at the library's smallest drive are xp33       high     Logic spares at drive x1 and the buffer at x4,   ``make check-spares`` (kinds
     cells, which synthesis and repair bar. One driving             98.1 um2 for 65 groups                           and masters of every group);
     20 um of M2 and M3 (about 4 fF) takes 99 ps and 180                                                             sign-off ``electrical`` and
-    ps of slew at SS, more than the setup slack; a                                                                  ``slack`` of the fix that uses
-    second cell of a kind from the next group, 40 um                                                                them, which is not yet made
+    ps of slew at SS, more than the setup slack; a                                                                  ``slack`` of the SYSREF modes
+    second cell of a kind from the next group, 40 um                                                                fix on both revisions
     away, breaks the 320 ps slew limit.
 35  70 ungated spare flops on ``clk`` cost about 0.11     medium   Spare flops clocked through spare clock gates,   Sign-off ``power`` and
     mW, which takes the late change past its power goal            one for at most eight groups, enable tied low,   ``goals`` of the base and the
@@ -207,3 +207,48 @@ No. Failing case                                          Severity Fix          
     channel cell within 20 um of a group: the best is 23           line, cells at most 18.4 um from its points      from every function cell)
     um.
 === ===================================================== ======== ================================================ ==============================
+
+SYSREF modes fix
+================
+
+The plan's section on the SYSREF modes fix was read against the requirements
+and the built design by one reviewer who had no part in it. The table gives
+the five findings, each with the fix that the specification's SYSREF modes fix
+section and the interface carry, and the test or run that covers it.
+
+=== ===================================================== ======== ================================================ ==============================
+No. Failing case                                          Severity Fix                                              Covered by
+=== ===================================================== ======== ================================================ ==============================
+39  The fix ties an opened spare gate's enable to the     high     The fix's timing stage and the clock-tree check  ``make sysref-base`` and
+    tie-high net. The layout's timer passes no rising              take each opened gate's enable off its tie net   ``sysref-eco`` (the fix's
+    edge through a clock gate whose enable is held at 1,           in their own timer session, never in the saved   timing stage); the clock-tree
+    so the used flops have no clock in the fix's own               database. Only flops behind shut gates leave     check on both fixed layouts
+    timing, and the clock-tree check fails on them or              the clock-tree count                             with the used flops counted;
+    leaves them out by name.                                                                                        sign-off ``clocks`` and
+                                                                                                                    ``slack``
+40  A write of FACTOR, SLICE_MASK, FRAME_LEN and          medium   The shadow MODE is never reloaded; its written   Bench test
+    SYSREF_CTRL (0x0002, LEN 4) commits, and                       bit alone decides whether an apply takes it,     ``sysref_cfg_reset``
+    ``cfg_rst_n`` alone falls before the frame start. A            and ``cfg_rst_n`` does not clear that bit, so
+    reload of the shadow MODE from the active copy                 the set is applied whole
+    brings in the new FACTOR and mask with the old MODE:
+    half a packet.
+41  The ``cfg_clk`` spare flops are the same scan flop    medium   The fix takes its flops from the 65 ``clk``      The spare check with the fix's
+    kind beside the ``clk`` one in the south groups, so            spares alone                                     list of used spares (clock of
+    a nearest-flop query returns one for a shadow bit: a                                                            each used flop); sign-off
+    ``clk`` register on ``cfg_clk``, and ``crossings``                                                              ``crossings`` and ``equiv``
+    and ``equiv`` fail.
+42  The late change's slice and lane budgets in           medium   The budgets and their fault stand in a part of   The fault
+    ``func_eco`` stand only in its own part, which the             their own, ``signoff/eco_ports.toml``, which     ``eco_base_budgets`` in the
+    fixed late change cannot include, so ``func_eco`` of           both configurations of the late change include   sign-off of
+    the fixed build has no budget and the fault that                                                                ``andernach_tpl-eco_sysref``,
+    puts the base budgets back passes.                                                                              caught by ``sdc``
+43  A packet covering 0x0000 to 0x0005 was said to be     low      A read within 0x0000 to 0x0005 and a write       Bench test ``sysref_range``
+    answered OK, but a write there covers ID and STATUS,           within 0x0002 to 0x0005 are OK; a write that     at each edge of both ranges
+    which are read-only: the rule answers UNMAPPED, and            covers ``ID`` or ``STATUS`` stays UNMAPPED
+    an RTL patch built from the sentence would make ID
+    writable.
+=== ===================================================== ======== ================================================ ==============================
+
+Also corrected in the plan: an opened spare gate costs about 20 uW (about 28
+fF of gated clock wire and eight flops), not 1 uW a flop, so the used flops
+come from the parts of at most two gates.

@@ -511,3 +511,91 @@ minimum reset length is set by the configuration side, so it stays 16
 The grade is synthesized from the same RTL with the base's settings at its
 own clock, at which the reconcile stage's 14-bit sums meet the period, and
 its routed netlist is proved equal to the frozen RTL.
+
+SYSREF modes fix
+================
+
+The first functional fix after release 1.4 adds the ``SYSREF_CTRL`` register
+and ``STATUS.SYSREF_ARMED`` (interface, section 3.1). Without them every
+captured rising edge of ``sysref`` restarts the frames, so a clock chip that
+sends SYSREF as a periodic or gapped train renumbers the frames at every pulse.
+The fix is made in metal alone, from the spare cells, on the routed layouts of
+the base revision and the late change. Every cell, its place and the fill stay
+as released, and only metal and via shapes change. The speed grade keeps
+release 1.4's function.
+
+Change
+------
+
+Six registers are added, all on ``clk``. The shadow MODE and its written bit
+sit with the register file, and MODE and the one-shot with the frame timer,
+which takes them with the apply at a frame start.
+
+============================ ===== ==================================================
+Register                     Bits  Function
+============================ ===== ==================================================
+Shadow MODE                  2     loaded by a payload word for 0x0005, never reloaded
+MODE written                 1     set by that word, cleared when the next packet's header is checked
+MODE                         2     loaded from the shadow by an apply whose packet wrote 0x0005
+One-shot                     1     armed or disarmed by that apply, cleared by the restart it allows
+============================ ===== ==================================================
+
+The shadow MODE needs no reload, because the written bit alone decides
+whether an apply takes it. The written bit is not cleared by a reset of the
+configuration logic, so a set whose apply is pending when ``cfg_rst_n`` falls
+is applied whole. The range check admits a last address of 5, and a read of
+0x0005 returns MODE in place of ``FRAME_LEN``.
+
+Patch and spares
+----------------
+
+The RTL, the reference model and the testbench change as patches in ``eco/``
+that make applies to copies, so that the RTL frozen at 5ca4d11 and the held
+testbench still rebuild release 1.4. The patch logic is written as a module
+whose inputs are nets and register pins of the release 1.4 netlist and whose
+outputs take over the pins that change. Synthesis maps it to the spare kinds
+alone. The late inputs (the next states of the status, state and read
+registers, and the apply) pass through gates placed by hand in that module,
+so that each reaches its register through at most three gates.
+
+The fix script starts from each revision's routed database, after its
+placement has been checked against a digest of the release 1.4 layout. It
+maps each patch gate to the nearest free spare that can stand for it, then
+moves gates and trades them between spares wherever that shortens the patch
+nets, with the nets behind a late input weighted six times. A spare of
+another kind stands in for an inverter, a NAND or a NOR where the nearest
+group has none left: a NAND or NOR with both inputs joined, an XOR with one
+input tied high, an AOI22 with one pair tied low, or an OAI22 with one pair
+tied high. A patch net whose driver and loads span more than 45 um gets a
+spare ``BUFx4`` where one stands within 8 um of its driver.
+
+The six registers take ``clk`` spare flops behind one spare clock gate, whose
+enable moves from the tie-low to the tie-high net. An opened gate's clock tree
+costs 40 to 80 uW, which the late change's power goal (88.4 mW, 88.32 mW in
+release 1.4) can pay only once, so the fix opens one gate where one part holds
+six flops, and of those the part whose tree has the least buffer drive. The
+``cfg_clk`` spare flops are never used, since a ``clk`` register there would
+be an unsynchronized crossing. The changed nets are routed again
+incrementally, and no cell is added, moved, resized or removed.
+
+The layout's timer passes no rising edge through a clock gate whose enable is
+tied high. The fix's own timing and the clock-tree check therefore take each
+opened gate's enable off its tie net in their own timer session, never in the
+saved database.
+
+Use and cost
+------------
+
+The table gives the figures of the fix runs of both revisions, which use the
+same spares.
+
+============================== ==================================================
+Item                           Figure
+============================== ==================================================
+Patch gates                    80, and 10 spare buffers on long nets
+Logic spares used              90: 23 NAND2, 13 NOR2, 18 INV, 11 AOI22, 11 OAI22, 4 XOR2, 10 BUFx4, 18 of them stand-ins
+Registers                      6 ``clk`` spare flops behind 1 opened spare gate
+Spares used                    97 of 857
+Nets routed again              156
+Cells added, moved or resized  0
+============================== ==================================================
