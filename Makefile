@@ -21,13 +21,15 @@ $(error GRADE=$(GRADE) is none of $(GRADES))
 endif
 
 ifeq ($(GRADE),)
-DESIGN         ?= design.json
+BUILD_DESIGN   := design.json
+DESIGN         ?= $(BUILD_DESIGN)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 FUNC_SDC       := constraints/func.sdc
 FUNC_SDC_FILES := $(FUNC_SDC)
 FLOW_SETTINGS  :=
 else
-DESIGN         ?= design_$(GRADE).json
+BUILD_DESIGN   := design_$(GRADE).json
+DESIGN         ?= $(BUILD_DESIGN)
 SIGNOFF_CONFIG := signoff/$(TOP)_$(GRADE).toml
 FUNC_SDC       := constraints/$(GRADE)/func.sdc
 FUNC_SDC_FILES := $(FUNC_SDC) constraints/func.sdc
@@ -85,7 +87,8 @@ SRAM_LIB  := $(SRAM_DIR)/fakeregfile_64x64.lib
 # Design files
 # ==============================================================================
 
-design_list   = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]] or []))' $(DESIGN) $(1) 2>/dev/null)
+design_field  = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]] or []))' $(1) $(2) 2>/dev/null)
+design_list   = $(call design_field,$(DESIGN),$(1))
 RTL_FILES    := $(call design_list,files)
 RTL_INCLUDES := $(call design_list,inc)
 
@@ -94,6 +97,7 @@ include tools/tools.mk
 include scripts/checks.mk
 ifeq ($(GRADE),)
 -include eco/eco.mk
+-include eco/sysref/sysref.mk
 endif
 
 # ==============================================================================
@@ -148,7 +152,15 @@ sram-lib: $(SRAM_LIB)
 
 SYNTH_INPUTS = $(DESIGN) $(RTL_FILES) $(FUNC_SDC_FILES) tools/synth.tcl $(SRAM_LIB)
 
+# Another design is synthesized only into a folder of its own, so that the
+# build's netlist and the stamps of the layout behind it stay as they are.
+synth_folder_check = $(if $(and $(filter-out $(BUILD_DESIGN),$(DESIGN)), \
+                       $(filter $(abspath $(BUILD)/synth),$(abspath $(SYNTH_DIR)))), \
+                       $(error DESIGN=$(DESIGN) would be synthesized into $(SYNTH_DIR), \
+                         the folder of $(BUILD_DESIGN); give it a SYNTH_DIR of its own))
+
 $(SYNTH_DIR)/inputs.sha: $(SRAM_LIB) FORCE
+	$(synth_folder_check)
 	@test -n "$(RTL_FILES)" || { echo "$(DESIGN) lists no RTL files"; exit 1; }
 	$(call stamp,$(SYNTH_INPUTS),$(call synthesize,$(SYNTH_DIR),$(FUNC_SDC)) $(SYNTH_VERSION))
 
@@ -211,20 +223,25 @@ early: $(SRAM_LIB) $(SYNTH_NETLIST) $(EARLY_INPUT)
 # ==============================================================================
 
 # The layout stages (floorplan, spares, place and the floorplan check) come
-# from flow/flow.mk.
+# from flow/flow.mk. The bench of the base and that of the SYSREF modes fix
+# run side by side on the machine's 15 cores, so that CI stays within 20
+# minutes.
+CI_SYSREF_BENCH_THREADS ?= 7
+
 .PHONY: ci
 ci:
-	$(MAKE) model-test sram-lib-cases mutant-proofs
-	$(MAKE) bench
+	$(MAKE) model-test sysref-model-test sram-lib-cases mutant-proofs
+	$(MAKE) -j 2 --output-sync=target bench sysref-bench SYSREF_BENCH_THREADS=$(CI_SYSREF_BENCH_THREADS)
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-cases
-	$(MAKE) check-spares check-spares-cases
+	$(MAKE) check-spares check-spares-cases check-spares-used-cases
 	$(MAKE) scan-shift xcheck vt-share
 	$(MAKE) scan-shift-cases xcheck-cases vt-share-cases pin-order-cases delay-cells-cases lef-compare-cases
+	$(MAKE) placement-digest-cases
 	$(foreach grade,$(GRADES),$(SIGNOFF) validate signoff/$(TOP)_$(grade).toml &&) true
 
 # ==============================================================================
@@ -239,9 +256,10 @@ final_checks = CHECK_NETLIST=$(1)/final.v XCHECK_NETLIST=$(1)/final.v CHECK_CHAI
                CLOCK_TREE_DEF=$(1)/final.def VT_SHARE_DESIGN=$(1)/final.def SPARES_DEF=$(1)/final.def \
                CLOCK_TREE_SPEF=$(2)/parasitics/SS.spef
 
-# Every level from the netlist to GDS, the base, the late change and the
-# speed grade, each followed by the sign-off command and the project's own
-# checks, and then the views of each, which hold each run's reports.
+# Every level from the netlist to GDS, the base, the late change, both with
+# the SYSREF modes fix, and the speed grade, each followed by the sign-off
+# command and the project's own checks, and then the views of each, which
+# hold each run's reports.
 # SIGNOFF_FLAGS passes options to every run (--release for the release bars).
 SIGNOFF_FLAGS ?=
 
@@ -268,6 +286,7 @@ signoff: layout
 	$(MAKE) checks $(call final_checks,build/eco,build/signoff/$(TOP)-eco)
 	$(MAKE) views views-cases
 	$(MAKE) delay-cells
+	$(MAKE) sysref-signoff || echo sysref >> $(SIGNOFF_FAILED)
 	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) signoff-grade || echo $(grade) >> $(SIGNOFF_FAILED);)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "sign-off failed: $$(cat $(SIGNOFF_FAILED))"; exit 1; fi
 else
@@ -303,3 +322,105 @@ $(EQUIV_DIR)/final/proved: $(EQUIV_DIR)/final.sha
 	touch $@
 
 equiv-final: $(EQUIV_DIR)/final/proved
+
+# ==============================================================================
+# SYSREF modes fix
+# ==============================================================================
+
+# The fix rewires spare cells of the routed base and late change in metal
+# (eco/sysref/sysref.mk). Its patched RTL is synthesized with the base's
+# settings into a folder of its own, as the reference of its sign-off.
+ifeq ($(GRADE),)
+SYSREF_DIR           ?= build/sysref
+SYSREF_SYNTH_DIR     := $(SYSREF_DIR)/synth
+SYSREF_REVISIONS     := base eco
+SYSREF_BENCH_THREADS ?= $(THREADS)
+SYSREF_FAILED        := $(SYSREF_DIR)/signoff_failed.txt
+
+.PHONY: sysref-synth sysref-bench sysref-checks sysref-views sysref-lef-compare sysref-signoff
+.PHONY: $(addprefix views-,$(addsuffix _sysref,$(SYSREF_REVISIONS)))
+
+sysref-synth: sysref-sources
+	$(MAKE) synth DESIGN=$(SYSREF_DESIGN) SYNTH_DIR=$(SYSREF_SYNTH_DIR)
+
+sysref-bench: sysref-sources
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D revision=base_sysref -j $(SYSREF_BENCH_THREADS) \
+	  --only design,bench,mutants,coverage --out build/signoff/bench-sysref
+
+# ==============================================================================
+# Checks of a fixed layout
+# ==============================================================================
+
+# The project's checks on a fixed revision's layout (REV=base or eco), with
+# the parasitics of its sign-off run and the fix's list of used spares. The
+# four-state check simulates the patched RTL and testbench. The layout-input
+# check does not apply: a fixed layout has no netlist or stage stamps of its
+# own, its start is held to the released layout by the placement digest, and
+# sign-off's frozen check holds its cells to that start.
+sysref_signoff_dir = build/signoff/$(TOP)-$(1)_sysref
+sysref_checks      = $(call final_checks,$(SYSREF_DIR)/$(1),$(call sysref_signoff_dir,$(1))) \
+                     SPARES_USED=$(SYSREF_DIR)/$(1)/used_spares.txt CLOCK_TREE_OPEN=$(SYSREF_DIR)/$(1)/used_spares.txt \
+                     XCHECK_RTL='$(call design_field,$(SYSREF_DESIGN),files)' CHECK_TB=$(SYSREF_SRC)/tb
+
+# The fixed layout is read as it stands and never made here, because its
+# rules reach back to the released layouts' stamps, which another THREADS
+# would rewrite. A missing file fails the check that reads it.
+sysref-checks: sysref-sources
+	@test -n "$(filter $(REV),$(SYSREF_REVISIONS))" || { echo "sysref-checks: REV=$(REV) is neither base nor eco"; exit 1; }
+	$(MAKE) $(addprefix -o $(SYSREF_DIR)/$(REV)/,final.def final.v) checks $(call sysref_checks,$(REV))
+
+# ==============================================================================
+# Views of the fixed revisions
+# ==============================================================================
+
+# Each fixed revision's views come from its layout and its whole sign-off
+# run, as the unfixed revision's do, and its abstract must equal the
+# unfixed revision's, which must be there.
+sysref_view_sdc_base = $(FLOW_SDC_FILES) $(SHIFT_SDC)
+sysref_view_sdc_eco  = $(ECO_SDC) $(FUNC_SDC) $(SHIFT_SDC)
+sysref_view_inputs   = $(addprefix $(SYSREF_DIR)/$(1)/,fix_final.odb final.def final.gds final.v) \
+                       $(FLOW_DIR)/scan_chains_final.txt $(sysref_view_sdc_$(1)) signoff/$(1)_sysref.toml
+sysref_view_stamps   = $(foreach revision,$(SYSREF_REVISIONS),$(SYSREF_DIR)/views-$(revision).sha)
+sysref_view_indexes  = $(foreach revision,$(SYSREF_REVISIONS),$(VIEW_DIR)/$(revision)_sysref/README.txt)
+
+$(sysref_view_stamps): $(SYSREF_DIR)/views-%.sha: FORCE
+	$(call view_inputs,$(call sysref_signoff_dir,$*),$(call sysref_view_inputs,$*))
+
+$(sysref_view_indexes): $(VIEW_DIR)/%_sysref/README.txt: $(SYSREF_DIR)/views-%.sha
+	$(call hand_off,$*_sysref,$(SYSREF_DIR)/$*,$(SYSREF_DIR)/$*/fix_final.odb,$(call sysref_signoff_dir,$*),$(sysref_view_sdc_$*))
+
+$(addprefix views-,$(addsuffix _sysref,$(SYSREF_REVISIONS))): views-%_sysref: $(VIEW_DIR)/%_sysref/README.txt
+
+sysref-views: $(addprefix views-,$(addsuffix _sysref,$(SYSREF_REVISIONS)))
+
+sysref-lef-compare:
+	@mkdir -p $(LEF_DIR)
+	@failed=0; \
+	for revision in $(SYSREF_REVISIONS); do \
+	  $(call lef_compare,$(VIEW_DIR)/$$revision/$(TOP).lef,$(VIEW_DIR)/$${revision}_sysref/$(TOP).lef) \
+	    --report $(LEF_DIR)/$${revision}_sysref.txt || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ] || { echo "sysref-lef-compare: FAIL in $$failed of the abstracts"; exit 1; }
+
+# ==============================================================================
+# Sign-off of the fixed revisions
+# ==============================================================================
+
+# The fixed layouts come from the fix's own rules. Each is signed off and
+# checked in turn, the delay cells of both are counted with the base's limits,
+# and then the views of both are built. A failed sign-off run is recorded and
+# stops nothing that follows it.
+sysref_layouts = $(foreach revision,$(SYSREF_REVISIONS),$(addprefix $(SYSREF_DIR)/$(revision)/,final.def final.gds fix_timing.ok))
+
+sysref-signoff: sysref-synth $(sysref_layouts)
+	@rm -f $(SYSREF_FAILED)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) -D revision=base_sysref $(SIGNOFF_FLAGS) || echo base_sysref >> $(SYSREF_FAILED)
+	$(MAKE) sysref-checks REV=base
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) -D revision=eco_sysref $(SIGNOFF_FLAGS) || echo eco_sysref >> $(SYSREF_FAILED)
+	$(MAKE) sysref-checks REV=eco
+	$(MAKE) delay-cells DELAY_CELLS_NETLISTS='$(addprefix $(SYSREF_DIR)/,base/final.v eco/final.v)' \
+	  DELAY_CELLS_DIR=$(CHECK_DIR)/delay_cells_sysref
+	$(MAKE) sysref-views
+	$(MAKE) sysref-lef-compare
+	@if [ -s $(SYSREF_FAILED) ]; then echo "sign-off failed: $$(cat $(SYSREF_FAILED))"; exit 1; fi
+endif

@@ -8,7 +8,7 @@ import argparse
 import re
 import sys
 import time
-from collections import Counter, defaultdict
+from collections import Counter, defaultdict, namedtuple
 
 from check_floorplan import InputError, read_lef, read_settings
 
@@ -22,6 +22,7 @@ PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
 REPEATER = re.compile(r"(BUF|HB|INV|CKINV)")
 INVERTER = re.compile(r"(INV|CKINV)")
 ITEMS = ("groups", "fixed", "logic", "flops", "gates", "reach")
+ROLES = ("logic", "flop", "open")
 
 
 # ==============================================================================
@@ -187,7 +188,8 @@ def read_chains(path):
             if not words or words[0].startswith("#"):
                 continue
             if words[0] == "chain" and len(words) == 7 and words[1].isdigit() and words[3].isdigit():
-                chains[int(words[1])] = {"clock": words[2], "length": int(words[3]), "scan_in": words[5]}
+                chains[int(words[1])] = {"clock": words[2], "length": int(words[3]), "scan_in": words[5],
+                                         "scan_out": words[6]}
             elif words[0] == "flop" and len(words) == 4 and words[1].isdigit() and words[2].isdigit():
                 positions[words[3]] = (int(words[1]), int(words[2]))
             else:
@@ -204,6 +206,52 @@ def read_chains(path):
         if None in chain["flops"]:
             raise InputError(f"{path}: chain {index} lists fewer than its {chain['length']} flops")
     return chains, positions
+
+
+# ==============================================================================
+# Spares used by a fix
+# ==============================================================================
+
+UsedSpare = namedtuple("UsedSpare", "master x y role detail line")
+
+
+class Used:
+    """The fix's list: instance, master, origin in um, role and detail."""
+
+    def __init__(self, path):
+        self.path = path
+        self.entries = {}
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                words = line.split()
+                if not words or words[0].startswith("#"):
+                    continue
+                if len(words) < 5:
+                    raise InputError(f"{path}:{number}: unparsed line: {line.strip()[:80]}")
+                name, master, x, y, role = words[:5]
+                try:
+                    x, y = float(x), float(y)
+                except ValueError:
+                    raise InputError(f"{path}:{number}: unparsed place: {line.strip()[:80]}")
+                if role not in ROLES:
+                    raise InputError(f"{path}:{number}: role {role} is none of {', '.join(ROLES)}")
+                if name in self.entries:
+                    raise InputError(f"{path}:{number}: {name} is listed twice")
+                detail = " ".join(words[5:])
+                if role == "flop" and not detail:
+                    raise InputError(f"{path}:{number}: flop {name} names no register")
+                self.entries[name] = UsedSpare(master, x, y, role, detail, number)
+
+    def role(self, name):
+        entry = self.entries.get(name)
+        return entry.role if entry else None
+
+
+def unlisted(used, name):
+    """A note on the faults of a spare that the fix's list leaves out."""
+    if used is None or name in used.entries:
+        return ""
+    return ", and the used list does not name it"
 
 
 # ==============================================================================
@@ -415,24 +463,85 @@ def check_fixed(result, layout, spares):
     result.item("fixed", faults, f"{len(cells)} spare cells")
 
 
-def check_logic(result, layout, netlist, spares):
+def check_used(result, layout, spares, used):
+    faults = []
+    for name, entry in used.entries.items():
+        if name not in layout.components:
+            faults.append(f"{name} is not in the layout")
+            continue
+        kind = spares.kind.get(name)
+        if kind is None:
+            faults.append(f"{name} is no spare cell")
+            continue
+        master, _, x, y, _ = layout.components[name]
+        if master != entry.master:
+            faults.append(f"{name} is a {master} in the layout, not the listed {entry.master}")
+        if abs(entry.x * layout.units - x) > 0.5 or abs(entry.y * layout.units - y) > 0.5:
+            faults.append(f"{name} is at ({x / layout.units:.3f}, {y / layout.units:.3f}) um in the layout, "
+                          f"not at the listed ({entry.x:.3f}, {entry.y:.3f})")
+
+        # Role against kind
+        if entry.role == "logic" and kind in SPECIAL_KINDS:
+            faults.append(f"{name} is a spare {kind}, which cannot stand as patch logic")
+        elif entry.role == "flop" and kind == "dffcfg":
+            faults.append(f"{name} is a spare dffcfg on cfg_clk, where a clk patch register "
+                          f"would be an unsynchronized crossing")
+        elif entry.role == "flop" and kind != "dff":
+            faults.append(f"{name} is a spare {kind}, not a spare dff")
+        elif entry.role == "open" and kind == "icgcfg":
+            faults.append(f"{name} gates cfg_clk, whose spare dffcfg flops no fix may use")
+        elif entry.role == "open" and kind != "icg":
+            faults.append(f"{name} is a spare {kind}, not a spare icg")
+    roles = Counter(entry.role for entry in used.entries.values())
+    result.item("used", faults, f"{len(used.entries)} spares in {used.path}: "
+                                f"{roles['logic']} logic, {roles['flop']} flop, {roles['open']} open")
+
+
+def used_logic_faults(layout, netlist, spares, name):
+    """Patch logic takes its inputs from function nets or its own group's
+    ties, and its output drives something."""
+    faults = []
+    group = spares.group[name]
+    for pin in netlist.signal_pins(name, "INPUT"):
+        net = netlist.pin_net.get((name, pin))
+        drivers = netlist.drivers.get(net, [])
+        if net is None:
+            faults.append(f"{name} input {pin} is unconnected")
+        elif len(drivers) != 1:
+            faults.append(f"{name} input {pin} is on net {net} with {len(drivers)} drivers")
+        elif spares.kind.get(drivers[0][0]) in TIE_KINDS and spares.group[drivers[0][0]] != group:
+            faults.append(f"{name} input {pin} is on net {net}, a tie of {spares.group[drivers[0][0]]}, "
+                          f"not of {group}")
+    for pin in netlist.signal_pins(name, "OUTPUT"):
+        net = netlist.pin_net.get((name, pin))
+        if net is None or len(layout.nets[net]) < 2:
+            faults.append(f"{name} output {pin} drives nothing, so the spare is still tied and open")
+    return faults
+
+
+def check_logic(result, layout, netlist, spares, used=None):
     faults = []
     logic = [name for name, kind in sorted(spares.kind.items()) if kind not in SPECIAL_KINDS]
+    patched = 0
     for name in logic:
         group = spares.group[name]
+        if used is not None and used.role(name) == "logic":
+            patched += 1
+            faults += used_logic_faults(layout, netlist, spares, name)
+            continue
         for pin in netlist.signal_pins(name, "INPUT"):
             net = netlist.pin_net.get((name, pin))
             drivers = netlist.drivers.get(net, [])
             if net is None:
-                faults.append(f"{name} input {pin} is unconnected")
+                faults.append(f"{name} input {pin} is unconnected{unlisted(used, name)}")
             elif len(drivers) != 1 or spares.group.get(drivers[0][0]) != group \
                     or spares.kind[drivers[0][0]] not in TIE_KINDS:
-                faults.append(f"{name} input {pin} is on net {net}, not on a tie of {group}")
+                faults.append(f"{name} input {pin} is on net {net}, not on a tie of {group}{unlisted(used, name)}")
         for pin in netlist.signal_pins(name, "OUTPUT"):
             net = netlist.pin_net.get((name, pin))
             if net is not None and len(layout.nets[net]) > 1:
                 faults.append(f"{name} output {pin} is connected to net {net} "
-                              f"({len(layout.nets[net]) - 1} other pins)")
+                              f"({len(layout.nets[net]) - 1} other pins){unlisted(used, name)}")
 
     ties = spares.of_kind(*TIE_KINDS)
     for name in ties:
@@ -443,30 +552,47 @@ def check_logic(result, layout, netlist, spares):
                 if (load, load_pin) != (name, pin) and spares.group.get(load) != group:
                     where = f"port {load_pin}" if load == "PIN" else f"{load} {load_pin}"
                     faults.append(f"{name} output {pin} reaches {where}, outside {group}")
-    result.item("logic", faults, f"{len(logic)} logic spares tied and open, {len(ties)} tie cells")
+    if used is None:
+        result.item("logic", faults, f"{len(logic)} logic spares tied and open, {len(ties)} tie cells")
+    else:
+        result.item("logic", faults, f"{len(logic) - patched} logic spares tied and open, "
+                                     f"{patched} in patch logic, {len(ties)} tie cells")
 
 
-def check_flops(result, netlist, spares, chains, positions):
+def check_flops(result, netlist, spares, chains, positions, used=None):
     faults = []
     flops = spares.of_kind(*FLOP_GATES)
+    registers = 0
     for name in flops:
         kind = spares.kind[name]
         group = spares.group[name]
+        register = kind == "dff" and used is not None and used.role(name) == "flop"
+        registers += register
 
-        # D tied low, SE on scan_en
+        # D tied low, or from patch logic; SE on scan_en
         low = spares.tie_net(netlist, group, "tielo")
         net = netlist.pin_net.get((name, "D"))
-        if net is None or net != low:
-            faults.append(f"{name} D is on {net or 'no net'}, not on the tie-low net of {group}")
+        drivers = netlist.drivers.get(net, [])
+        if register:
+            if net is None:
+                faults.append(f"{name} D is unconnected")
+            elif len(drivers) != 1:
+                faults.append(f"{name} D is on net {net} with {len(drivers)} drivers")
+            elif spares.kind.get(drivers[0][0]) in TIE_KINDS:
+                faults.append(f"{name} D is on tie net {net}, so the patch register holds a constant")
+        elif net is None or net != low:
+            faults.append(f"{name} D is on {net or 'no net'}, not on the tie-low net of {group}{unlisted(used, name)}")
         fault = netlist.static_fault(name, "SE", "scan_en")
         if fault:
             faults.append(fault)
 
-        # Clock from a spare gate
+        # Clock from a spare gate, opened for a patch register
         gate = FLOP_GATES[kind]
         source, reason = netlist.trace(name, "CLK", netlist.through(REPEATER))
         if source is None or spares.kind.get(source[0]) != gate or source[1] != "GCLK":
             faults.append(f"{name} CLK {describe(source, reason)}, not from a spare {gate} GCLK")
+        elif register and used.role(source[0]) != "open":
+            faults.append(f"{name} CLK comes from {source[0]} GCLK, which the used list does not name as open")
 
         # Place on its chain
         if name not in positions:
@@ -481,21 +607,41 @@ def check_flops(result, netlist, spares, chains, positions):
         if source != expected:
             previous = f"port {expected[1]}" if position == 0 else f"{expected[0]} QN"
             faults.append(f"{name} is off chain {index}: SI {describe(source, reason)}, not from {previous}")
+
+        # A patch register's output feeds more than the chain
+        if register:
+            last = position == chain["length"] - 1
+            following = ("PIN", chain["scan_out"]) if last else (chain["flops"][position + 1], "SI")
+            if not [sink for sink in netlist.sinks(name, "QN") if sink != following]:
+                faults.append(f"{name} QN drives nothing but its scan chain")
     counts = Counter(spares.kind[name] for name in flops)
-    result.item("flops", faults, f"{counts['dff']} dff and {counts['dffcfg']} dffcfg, tied, clocked and on their chains")
+    if used is None:
+        result.item("flops", faults, f"{counts['dff']} dff and {counts['dffcfg']} dffcfg, "
+                                     f"tied, clocked and on their chains")
+    else:
+        result.item("flops", faults, f"{counts['dff']} dff and {counts['dffcfg']} dffcfg, clocked and on "
+                                     f"their chains, {registers} holding patch registers and the rest tied")
 
 
-def check_gates(result, netlist, spares):
+def check_gates(result, netlist, spares, used=None):
     faults = []
     gates = spares.of_kind(*GATE_CLOCKS)
     clocked = Counter()
+    opened = 0
     for name in gates:
         kind = spares.kind[name]
         group = spares.group[name]
-        low = spares.tie_net(netlist, group, "tielo")
         net = netlist.pin_net.get((name, "ENA"))
-        if net is None or net != low:
-            faults.append(f"{name} ENA is on {net or 'no net'}, not on the tie-low net of {group}")
+        if kind == "icg" and used is not None and used.role(name) == "open":
+            opened += 1
+            high = spares.tie_net(netlist, group, "tiehi")
+            if net is None or net != high:
+                faults.append(f"{name} ENA is on {net or 'no net'}, not on the tie-high net of {group}")
+        else:
+            low = spares.tie_net(netlist, group, "tielo")
+            if net is None or net != low:
+                faults.append(f"{name} ENA is on {net or 'no net'}, not on the tie-low net of {group}"
+                              f"{unlisted(used, name)}")
         fault = netlist.static_fault(name, "SE", "test_mode")
         if fault:
             faults.append(fault)
@@ -515,8 +661,10 @@ def check_gates(result, netlist, spares):
         if not clocked[name]:
             faults.append(f"{name} GCLK clocks no spare {flop}")
     counts = Counter(spares.kind[name] for name in gates)
-    result.item("gates", faults, f"{counts['icg']} icg and {counts['icgcfg']} icgcfg, "
-                                 f"clocking {sum(clocked.values())} spare flops")
+    note = f"{counts['icg']} icg and {counts['icgcfg']} icgcfg, clocking {sum(clocked.values())} spare flops"
+    if used is not None:
+        note += f", {opened} opened and the rest shut"
+    result.item("gates", faults, note)
 
 
 # ==============================================================================
@@ -650,9 +798,11 @@ def main():
     parser.add_argument("--chains", required=True, help="scan chain file of the same layout")
     parser.add_argument("--settings", nargs="+", required=True, help="layout settings, later files overriding")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--used", help="a fix's list of the spares that it uses")
     parser.add_argument("--report", help="file for the result")
     args = parser.parse_args()
     start = time.time()
+    items = ITEMS + ("used",) if args.used else ITEMS
 
     result = Result()
     try:
@@ -662,6 +812,7 @@ def main():
         chains, positions = read_chains(args.chains)
         netlist = Netlist(layout, masters)
         spares = Spares(layout, plan)
+        used = Used(args.used) if args.used else None
         for name, data in masters.items():
             if name in plan.masters.values() and not data.pins:
                 raise InputError(f"{name} has no pins in the LEF files")
@@ -669,16 +820,18 @@ def main():
                     f"{len(layout.nets)} nets) and {args.chains} ({len(positions)} flops in {len(chains)} chains)"])
         check_groups(result, layout, plan, spares)
         check_fixed(result, layout, spares)
-        check_logic(result, layout, netlist, spares)
-        check_flops(result, netlist, spares, chains, positions)
-        check_gates(result, netlist, spares)
+        if used is not None:
+            check_used(result, layout, spares, used)
+        check_logic(result, layout, netlist, spares, used)
+        check_flops(result, netlist, spares, chains, positions, used)
+        check_gates(result, netlist, spares, used)
         check_reach(result, layout, netlist, masters, plan, spares)
         seconds = time.time() - start
         if result.failed:
-            result.add([f"check-spares: FAIL {len(result.failed)} of {len(ITEMS)} items "
+            result.add([f"check-spares: FAIL {len(result.failed)} of {len(items)} items "
                         f"({', '.join(result.failed)}), {seconds:.1f} s"])
         else:
-            result.add([f"check-spares: PASS {len(ITEMS)} items, {len(spares.groups)} groups, {seconds:.1f} s"])
+            result.add([f"check-spares: PASS {len(items)} items, {len(spares.groups)} groups, {seconds:.1f} s"])
     except (InputError, OSError) as error:
         result.failed.append("inputs")
         result.add([f"check-spares: FAIL cannot read the inputs: {error}"])

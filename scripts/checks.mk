@@ -15,15 +15,18 @@ CHECK_PLATFORM ?= $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
 CHECK_SRAM     ?= fakeregfile_64x64
 CHECK_SRAM_LIB ?= $(or $(SRAM_LIB),build/synth/fakeregfile_64x64.lib)
 CHECK_SDC      ?= $(or $(FUNC_SDC),constraints/func.sdc)
+CHECK_TB       ?= tb
 RTL_FILES      ?= $(shell $(CHECK_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 $(shell mkdir -p $(CHECK_DIR))
 
 .PHONY: checks checks-cases scan-shift scan-shift-cases xcheck xcheck-cases
 .PHONY: clock-tree clock-tree-cases vt-share vt-share-cases pin-order-cases check-spares check-spares-cases
+.PHONY: check-spares-used-cases placement-digest-cases sysref-start-check
 
 checks: scan-shift xcheck clock-tree vt-share check-spares
-checks-cases: scan-shift-cases xcheck-cases clock-tree-cases vt-share-cases pin-order-cases check-spares-cases
+checks-cases: scan-shift-cases xcheck-cases clock-tree-cases vt-share-cases pin-order-cases check-spares-cases \
+              check-spares-used-cases placement-digest-cases
 
 # ==============================================================================
 # Verdicts
@@ -91,7 +94,7 @@ SCAN_DIR := $(CHECK_DIR)/scan_shift
 # $(call scan_shift,NETLIST,WORK_DIR)
 scan_shift = $(to_rvt) $(1) > $(2)/netlist.v \
              && $(CHECK_PYTHON) scripts/scan_shift.py table $(1) $(CHECK_CHAINS) $(2)/scan_chains.svh \
-             && $(call file_list,$(2)/files.f,+incdir+$(2) $(CELL_MODELS) $(SRAM_MODEL) $(2)/netlist.v tb/scan/scan_shift_tb.sv) \
+             && $(call file_list,$(2)/files.f,+incdir+$(2) $(CELL_MODELS) $(SRAM_MODEL) $(2)/netlist.v $(CHECK_TB)/scan/scan_shift_tb.sv) \
              && $(call simulate,$(2)/files.f,scan_shift_tb,$(CHECK_SEED))
 
 scan-shift: $(CHECK_NETLIST) $(CHECK_CHAINS)
@@ -111,15 +114,16 @@ scan-shift-cases: $(CHECK_NETLIST) $(CHECK_CHAINS)
 
 XCHECK_DIR     := $(CHECK_DIR)/xcheck
 XCHECK_NETLIST ?= $(CHECK_NETLIST)
+XCHECK_RTL     ?= $(RTL_FILES)
 
 # $(call xcheck_rtl,WORK_DIR,PATCH)
 # The RTL is simulated from a copy, with the bad cases' patches applied there.
 xcheck_rtl = mkdir -p $(1)/rtl \
-             && cp $(RTL_FILES) $(1)/rtl/ \
+             && cp $(XCHECK_RTL) $(1)/rtl/ \
              $(if $(2),&& patch -s -p1 -d $(1) < $(2)) \
-             && $(to_rvt) -i $(addprefix $(1)/rtl/,$(notdir $(RTL_FILES))) \
+             && $(to_rvt) -i $(addprefix $(1)/rtl/,$(notdir $(XCHECK_RTL))) \
              && $(call file_list,$(1)/files.f,+name=rtl $(CELL_MODELS) $(SRAM_MODEL) \
-                  $(addprefix $(1)/rtl/,$(notdir $(RTL_FILES))) tb/xcheck/xcheck_tb.sv) \
+                  $(addprefix $(1)/rtl/,$(notdir $(XCHECK_RTL))) $(CHECK_TB)/xcheck/xcheck_tb.sv) \
              && $(call simulate,$(1)/files.f,xcheck_tb,$(CHECK_SEED))
 
 # $(call xcheck_netlist,WORK_DIR)
@@ -129,10 +133,10 @@ xcheck_netlist = mkdir -p $(1) \
                  && flush=$$(awk '$$1 == "chain" && $$4 > longest {longest = $$4} END {print longest + 0}' $(CHECK_CHAINS)) \
                  && $(to_rvt) $(XCHECK_NETLIST) > $(1)/netlist.v \
                  && $(call file_list,$(1)/files.f,+name=netlist +flush=$$flush $(CELL_MODELS) $(SRAM_MODEL) \
-                      $(1)/netlist.v tb/xcheck/xcheck_tb.sv) \
+                      $(1)/netlist.v $(CHECK_TB)/xcheck/xcheck_tb.sv) \
                  && $(call simulate,$(1)/files.f,xcheck_tb,$(CHECK_SEED))
 
-xcheck: $(RTL_FILES) $(XCHECK_NETLIST) $(CHECK_CHAINS)
+xcheck: $(XCHECK_RTL) $(XCHECK_NETLIST) $(CHECK_CHAINS)
 	@rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)/rtl $(XCHECK_DIR)/netlist
 	@( $(call xcheck_rtl,$(XCHECK_DIR)/rtl) ) > $(XCHECK_DIR)/rtl/log 2>&1; status=$$?; \
 	  $(call verdict,xcheck,$(XCHECK_DIR)/rtl)
@@ -140,7 +144,7 @@ xcheck: $(RTL_FILES) $(XCHECK_NETLIST) $(CHECK_CHAINS)
 	  $(call verdict,xcheck,$(XCHECK_DIR)/netlist)
 	@cat $(XCHECK_DIR)/rtl/result.txt $(XCHECK_DIR)/netlist/result.txt > $(XCHECK_DIR)/result.txt
 
-xcheck-cases: $(RTL_FILES)
+xcheck-cases: $(XCHECK_RTL)
 	$(call run_cases,xcheck,$(wildcard tests/cases/xcheck/*.patch),$(call xcheck_rtl,$$work,$$case))
 
 # ==============================================================================
@@ -155,6 +159,7 @@ CLOCK_INSERTION_MAX_PS ?= 350
 CLOCK_SKEW_MAX_PS      ?= 80
 CLOCK_SPARE_ENABLES    ?= spare_*_icg*/ENA
 CLOCK_SPARE_FLOPS      ?= spare_*
+CLOCK_TREE_OPEN        ?=
 
 clock_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_, \
                AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
@@ -172,17 +177,23 @@ clock_env = CLOCK_DEF=$(CLOCK_TREE_DEF) CLOCK_SPEF=$(CLOCK_TREE_SPEF) CLOCK_SDC=
             CLOCK_SRAM_LIB=$(CHECK_SRAM_LIB) CLOCK_SRAM_MASTER=$(CHECK_SRAM) \
             CLOCK_PLATFORM=$(CHECK_PLATFORM) CLOCK_WIRE_LAYER=$(CLOCK_TREE_WIRE_LAYER) \
             CLOCK_INSERTION_MAX_PS=$(CLOCK_INSERTION_MAX_PS) CLOCK_SKEW_MAX_PS=$(CLOCK_SKEW_MAX_PS) \
-            CLOCK_SPARE_ENABLES='$(CLOCK_SPARE_ENABLES)' CLOCK_SPARE_FLOPS='$(CLOCK_SPARE_FLOPS)' CLOCK_THREADS=$(CHECK_THREADS) OPENROAD=$(CHECK_OPENROAD)
+            CLOCK_SPARE_ENABLES='$(CLOCK_SPARE_ENABLES)' CLOCK_SPARE_FLOPS='$(CLOCK_SPARE_FLOPS)' CLOCK_OPEN=$(CLOCK_TREE_OPEN) \
+            CLOCK_THREADS=$(CHECK_THREADS) OPENROAD=$(CHECK_OPENROAD)
 
 # Without a SPEF, clock wires are estimated as on the layer that the layout
-# estimates its tree on.
+# estimates its tree on. CLOCK_TREE_OPEN names a fix's list of used spares,
+# whose opened gates clock their flops in the check's timer.
 clock-tree: $(CHECK_SRAM_LIB)
 	@env $(clock_env) scripts/clock_tree.sh $(CLOCK_DIR)
 
-# A case file holds NAME=VALUE lines that override the inputs above.
+# A case file holds NAME=VALUE lines that override the inputs above. A case
+# with a 'plant:' line runs on a copy of the layout changed by that sed file.
 clock-tree-cases: $(CHECK_SRAM_LIB)
 	$(call run_cases,clock-tree,$(wildcard tests/cases/clock-tree/*.env), \
-	  env $(clock_env) $$(grep -E '^[A-Z_]+=' $$case) scripts/clock_tree.sh $$work)
+	  plant=$$(sed -n 's/^\# plant: //p' $$case); \
+	  if [ -n "$$plant" ]; then sed -f $$plant $(CLOCK_TREE_DEF) > $$work/planted.def || exit 1; fi; \
+	  env $(clock_env) $$(grep -E '^[A-Z_]+=' $$case) $${plant:+CLOCK_DEF=$$work/planted.def} \
+	    scripts/clock_tree.sh $$work; status=$$?; rm -f $$work/planted.def; exit $$status)
 
 # ==============================================================================
 # SLVT share
@@ -212,26 +223,84 @@ SPARES_DEF      ?= $(or $(PLACED_DEF),build/flow/3_place.def)
 SPARES_CHAINS   ?= $(CHECK_CHAINS)
 SPARES_SETTINGS ?= flow/settings.tcl $(FLOW_SETTINGS)
 SPARES_LEFS     ?= $(or $(strip $(FLOW_LEFS)),$(strip $(clock_lefs)))
+SPARES_USED     ?=
 
 spares = $(CHECK_PYTHON) scripts/check_spares.py $(1) --chains $(SPARES_CHAINS) \
            --settings $(SPARES_SETTINGS) --lef $(SPARES_LEFS)
+spares_used = $(if $(SPARES_USED),--used $(SPARES_USED))
 
 # The layout is read as it stands and is not made here. A missing DEF fails.
+# SPARES_USED names a fix's list of the spares that it uses.
 check-spares:
 	@mkdir -p $(SPARES_DIR)
-	@$(call spares,$(SPARES_DEF)) --report $(SPARES_DIR)/result.txt
+	@$(call spares,$(SPARES_DEF)) $(spares_used) --report $(SPARES_DIR)/result.txt
 
 # Each case is a sed script that plants one fault in a copy of the layout,
 # which must pass unchanged. A case that changes nothing is missed.
 check-spares-cases:
 	@mkdir -p $(SPARES_DIR)
-	@$(call spares,$(SPARES_DEF)) > $(SPARES_DIR)/unchanged.log 2>&1 \
+	@$(call spares,$(SPARES_DEF)) $(spares_used) > $(SPARES_DIR)/unchanged.log 2>&1 \
 	  || { tail -n 20 $(SPARES_DIR)/unchanged.log; echo "spares cases: the unchanged layout failed"; exit 1; }
 	$(call run_cases,spares,$(wildcard tests/cases/spares/*.sed), \
 	  sed -f $$case $(SPARES_DEF) > $$work/changed.def \
 	  && if cmp -s $(SPARES_DEF) $$work/changed.def; then echo "the case changes nothing in the layout"; false; \
-	     else $(call spares,$$work/changed.def); fi; \
+	     else $(call spares,$$work/changed.def) $(spares_used); fi; \
 	  status=$$?; rm -f $$work/changed.def; exit $$status)
+
+# A fix is planted in a copy of the layout, which must pass with the fix's
+# list and fail without it. Each list case is a wrong list of that fix, and
+# each sed case a fault planted on top of it, checked with the right list.
+SPARES_FIX      := tests/cases/spares-used/fix/fix.sed
+SPARES_FIX_USED := tests/cases/spares-used/fix/used_spares.txt
+SPARES_FIX_DEF  := $(SPARES_DIR)/fixed.def
+
+check-spares-used-cases:
+	@mkdir -p $(SPARES_DIR)
+	@sed -f $(SPARES_FIX) $(SPARES_DEF) > $(SPARES_FIX_DEF)
+	@$(call spares,$(SPARES_FIX_DEF)) --used $(SPARES_FIX_USED) > $(SPARES_DIR)/fixed.log 2>&1 \
+	  || { tail -n 20 $(SPARES_DIR)/fixed.log; echo "spares-used cases: the planted fix failed with its list"; exit 1; }
+	@if $(call spares,$(SPARES_FIX_DEF)) > $(SPARES_DIR)/fixed_unlisted.log 2>&1; then \
+	  echo "spares-used cases: the planted fix passed without its list"; exit 1; fi
+	$(call run_cases,spares-used-list,$(wildcard tests/cases/spares-used/*.txt), \
+	  $(call spares,$(SPARES_FIX_DEF)) --used $$case)
+	$(call run_cases,spares-used-layout,$(wildcard tests/cases/spares-used/*.sed), \
+	  sed -f $$case $(SPARES_FIX_DEF) > $$work/changed.def \
+	  && if cmp -s $(SPARES_FIX_DEF) $$work/changed.def; then echo "the case changes nothing in the layout"; false; \
+	     else $(call spares,$$work/changed.def) --used $(SPARES_FIX_USED); fi; \
+	  status=$$?; rm -f $$work/changed.def; exit $$status)
+	@rm -f $(SPARES_FIX_DEF)
+
+# ==============================================================================
+# Placement digests
+# ==============================================================================
+
+# A fix in metal starts from a released layout, whose every component, with
+# its master, status, place and orientation, must match the digest kept for
+# it. The layouts are read as they stand and never made here.
+PLACEMENT_DIR       := $(CHECK_DIR)/placement
+PLACEMENT_LAYOUTS   := base=build/flow/final.def eco=build/eco/final.def
+PLACEMENT_DIGESTS   := eco/sysref
+PLACEMENT_CASE_BASE := tests/cases/placement-digest/block.def
+
+placement_digest = $(CHECK_PYTHON) scripts/placement_digest.py $(1)
+placement_layout = $(patsubst $(1)=%,%,$(filter $(1)=%,$(PLACEMENT_LAYOUTS)))
+
+# REV is base or eco.
+sysref-start-check:
+	@test -n "$(call placement_layout,$(REV))" || { echo "sysref-start-check: REV=$(REV) is neither base nor eco"; exit 1; }
+	@$(call placement_digest,$(call placement_layout,$(REV))) --check $(PLACEMENT_DIGESTS)/placement_$(REV).txt
+
+# Each case is a sed script that plants one change in a copy of a small
+# layout, which must then fail against the unchanged one's digest.
+placement-digest-cases:
+	@mkdir -p $(PLACEMENT_DIR)
+	@$(call placement_digest,$(PLACEMENT_CASE_BASE)) --output $(PLACEMENT_DIR)/block.txt > /dev/null \
+	  && $(call placement_digest,$(PLACEMENT_CASE_BASE)) --check $(PLACEMENT_DIR)/block.txt > /dev/null \
+	  || { echo "placement-digest cases: the unchanged layout failed"; exit 1; }
+	$(call run_cases,placement-digest,$(wildcard tests/cases/placement-digest/*.sed), \
+	  sed -f $$case $(PLACEMENT_CASE_BASE) > $$work/changed.def \
+	  && if cmp -s $(PLACEMENT_CASE_BASE) $$work/changed.def; then echo "the case changes nothing in the layout"; false; \
+	     else $(call placement_digest,$$work/changed.def) --check $(PLACEMENT_DIR)/block.txt; fi)
 
 # ==============================================================================
 # Pin order

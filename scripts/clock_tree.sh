@@ -15,6 +15,11 @@ if [ ! -r "${CLOCK_DEF:-}" ]; then
   exit 1
 fi
 
+if [ -n "${CLOCK_OPEN:-}" ] && [ ! -r "$CLOCK_OPEN" ]; then
+  echo "clock-tree: FAIL no list of opened gates ('$CLOCK_OPEN')" | tee "$out/result.txt"
+  exit 1
+fi
+
 failed=0
 for corner in SS FF TT; do
   libs=CLOCK_LIBS_$corner
@@ -24,7 +29,7 @@ for corner in SS FF TT; do
   status=$?
 
   # A corner counts only with its verdict lines and a clean exit
-  grep -E '^(clock-tree: |  (latest|earliest) )' "$log" >> "$out/result.txt"
+  grep -E '^(clock-tree: |  (latest|earliest|opened) )' "$log" >> "$out/result.txt"
   if [ $status -ne 0 ] || ! grep -q "^clock-tree: $corner PASS" "$log" || grep -q "^clock-tree: $corner FAIL" "$log"; then
     grep -E '^(Error|\[ERROR)' "$log" | head -n 5 >> "$out/result.txt"
     failed=$((failed + 1))
@@ -39,9 +44,10 @@ worst=$(awk '/^clock-tree: (SS|FF|TT) (PASS|FAIL) /{
   }
 } END { printf "worst insertion %.1f ps (%s), worst skew %.1f ps (%s)", insertion, where_i, skew, where_s }' "$out/result.txt")
 
+where="in $CLOCK_DEF${CLOCK_OPEN:+, gates opened by $CLOCK_OPEN}"
 if [ $failed -eq 0 ]; then
-  echo "clock-tree: PASS $worst, limits ${CLOCK_INSERTION_MAX_PS} and ${CLOCK_SKEW_MAX_PS} ps, in $CLOCK_DEF" | tee -a "$out/result.txt"
+  echo "clock-tree: PASS $worst, limits ${CLOCK_INSERTION_MAX_PS} and ${CLOCK_SKEW_MAX_PS} ps, $where" | tee -a "$out/result.txt"
 else
-  echo "clock-tree: FAIL at $failed of 3 corners, $worst, limits ${CLOCK_INSERTION_MAX_PS} and ${CLOCK_SKEW_MAX_PS} ps, in $CLOCK_DEF" | tee -a "$out/result.txt"
+  echo "clock-tree: FAIL at $failed of 3 corners, $worst, limits ${CLOCK_INSERTION_MAX_PS} and ${CLOCK_SKEW_MAX_PS} ps, $where" | tee -a "$out/result.txt"
   exit 1
 fi

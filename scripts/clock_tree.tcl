@@ -44,7 +44,6 @@ set spare_enables [get_pins -quiet [input CLOCK_SPARE_ENABLES]]
 if {[llength $spare_enables] > 0} {
   unset_case_analysis $spare_enables
 }
-puts "clock-tree: $corner [llength $spare_enables] spare clock gates shut, as in function"
 
 # The limits bound the tree itself, so the SDC's OCV derates are taken off.
 unset_timing_derate
@@ -63,6 +62,96 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     append parasitics ", clock wires on $::env(CLOCK_WIRE_LAYER)"
   }
   estimate_parasitics -placement
+}
+
+# ==============================================================================
+# Gates opened by a fix
+# ==============================================================================
+
+# A fix opens a spare gate by moving its enable to the tie-high net. The
+# timer takes the tie as a constant 1 and, as with the case value above,
+# passes no rising edge through the gate. Each opened gate's enable is
+# therefore taken off its net in this session alone, never in a saved
+# database, so that the flops behind it are clocked and judged with the rest.
+set faults 0
+set opened {}
+if {[info exists ::env(CLOCK_OPEN)] && $::env(CLOCK_OPEN) ne ""} {
+  set handle [open $::env(CLOCK_OPEN)]
+  set number 0
+  while {[gets $handle line] >= 0} {
+    incr number
+    set words [regexp -all -inline {\S+} $line]
+    if {[llength $words] == 0 || [string index [lindex $words 0] 0] eq "#"} {
+      continue
+    }
+    if {[llength $words] < 5} {
+      puts "clock-tree: $corner FAIL $::env(CLOCK_OPEN):$number is unparsed: $line"
+      exit 1
+    }
+    if {[lindex $words 4] eq "open"} {
+      lappend opened [lindex $words 0]
+    }
+  }
+  close $handle
+}
+
+set behind_open [dict create]
+foreach gate $opened {
+  set enable [get_pins -quiet $gate/ENA]
+  set output [get_pins -quiet $gate/GCLK]
+  if {[llength [get_cells -quiet $gate]] != 1} {
+    puts "clock-tree: $corner FAIL opened gate $gate is not in the layout"
+    incr faults
+    continue
+  }
+  if {[llength $enable] != 1 || [llength $output] != 1} {
+    puts "clock-tree: $corner FAIL opened gate $gate is no clock gate"
+    incr faults
+    continue
+  }
+  set net [get_nets -quiet -of_objects $enable]
+  if {[llength $net] == 1} {
+    disconnect_pin [get_full_name $net] $enable
+  }
+
+  # Register clock pins behind the gate, through buffers and inverters
+  set pending [list $output]
+  set seen {}
+  set flops {}
+  while {[llength $pending] > 0} {
+    set pin [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1 || [lsearch -exact $seen [get_full_name $net]] >= 0} {
+      continue
+    }
+    lappend seen [get_full_name $net]
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if {[regexp {^(BUF|HB|INV|CKINV)} [get_property $cell ref_name]]} {
+        lappend pending {*}[get_pins -of_objects $cell -filter "direction == output"]
+      } else {
+        lappend flops [get_full_name $load]
+      }
+    }
+  }
+  if {[llength $flops] == 0} {
+    puts "clock-tree: $corner FAIL opened gate $gate clocks no register"
+    incr faults
+  }
+  foreach flop $flops {
+    dict set behind_open $flop $gate
+  }
+}
+set shut_gates 0
+foreach enable $spare_enables {
+  if {[lsearch -exact $opened [get_full_name [get_cells -of_objects $enable]]] < 0} {
+    incr shut_gates
+  }
+}
+puts "clock-tree: $corner $shut_gates spare clock gates shut, as in function"
+if {[llength $opened] > 0} {
+  puts "clock-tree: $corner [llength $opened] spare clock gates opened by the fix, [dict size $behind_open] clock pins behind them"
 }
 
 # ==============================================================================
@@ -94,11 +183,23 @@ foreach sram $srams {
 set sinks [lsort -unique $sinks]
 
 # The spare flops behind the shut spare gates have no clock here, and leave
-# the count; any other clock pin without a clock still fails below.
+# the count. Those behind the opened gates must have one and are judged with
+# the rest, and any other clock pin without a clock still fails below.
 set shut 0
 set clocked {}
+set opened_pins {}
 foreach pin $sinks {
-  if {[llength [get_property $pin clocks]] == 0
+  set full [get_full_name $pin]
+  if {[dict exists $behind_open $full]} {
+    if {[llength [get_property $pin clocks]] == 0} {
+      puts "clock-tree: $corner FAIL $full behind opened gate [dict get $behind_open $full] has no clock"
+      incr faults
+      continue
+    }
+    dict unset behind_open $full
+    lappend opened_pins $full
+    lappend clocked $pin
+  } elseif {[llength [get_property $pin clocks]] == 0
       && [string match [input CLOCK_SPARE_FLOPS] [get_full_name [get_cells -of_objects $pin]]]} {
     incr shut
   } else {
@@ -108,25 +209,32 @@ foreach pin $sinks {
 set sinks $clocked
 puts "clock-tree: $corner $shut spare flops behind shut gates left out"
 
+# Every pin behind an opened gate must be a register clock pin
+dict for {pin gate} $behind_open {
+  puts "clock-tree: $corner FAIL $pin behind opened gate $gate is no register clock pin"
+  incr faults
+}
+
 # ==============================================================================
 # Insertion delay and skew
 # ==============================================================================
 
-# Arrivals include the driving cell that the SDC puts on the clock port.
+# Arrivals include the driving cell that the SDC puts on the clock port. A
+# pin that no rising edge reaches reads as an infinite arrival.
 proc arrival {pin} {
   set time [get_property $pin arrival_max_rise]
-  if {![string is double -strict $time]} {
+  if {![string is double -strict $time] || !(abs($time) < 1e30)} {
     return ""
   }
   return $time
 }
 
-set faults 0
 set judged {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
 
   set arrivals {}
+  set opened_arrivals {}
   foreach pin $sinks {
     if {[lsearch -exact [get_property $pin clocks] $clock] < 0} {
       continue
@@ -140,6 +248,9 @@ foreach clock [all_clocks] {
       continue
     }
     lappend arrivals [list $time $full]
+    if {[lsearch -exact $opened_pins $full] >= 0} {
+      lappend opened_arrivals [list $time $full]
+    }
   }
   if {[llength $arrivals] == 0} {
     puts "clock-tree: $corner FAIL clock $name reaches no register"
@@ -164,6 +275,9 @@ foreach clock [all_clocks] {
   }
   foreach entry [lrange $arrivals 0 [expr {$worst_count - 1}]] {
     puts [format "  earliest %7.1f ps  %s" {*}$entry]
+  }
+  foreach entry [lsort -real -index 0 $opened_arrivals] {
+    puts [format "  opened   %7.1f ps  %s" {*}$entry]
   }
 }
 
