@@ -3,6 +3,8 @@
 # Sign-off part of the base revision
 # ==============================================================================
 
+design = "design.json"
+
 [files]
 synth = "build/synth/andernach_tpl.v"
 def   = "build/flow/final.def"

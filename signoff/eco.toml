@@ -3,6 +3,12 @@
 # Sign-off part of the late revision
 # ==============================================================================
 
+design = "design.json"
+
+# The late change's port budgets, which the late change with the SYSREF modes
+# fix shares
+include = ["signoff/eco_ports.toml"]
+
 [files]
 synth = "build/synth/andernach_tpl.v"
 def   = "build/eco/final.def"
@@ -49,28 +55,3 @@ max    = 10870
 [[goal]]
 figure = "power_mw"
 max    = 88.4
-
-# ==============================================================================
-# Port budgets
-# ==============================================================================
-
-# Slice inputs, for the slice drivers farther away
-[[timing.port]]
-name      = "slice_*"
-modes     = ["func_eco"]
-input_pct = [0, 50]
-
-# Lane outputs, for the SerDes on the north side
-[[timing.port]]
-name       = "lane_*"
-modes      = ["func_eco"]
-output_pct = [0, 48]
-
-# ==============================================================================
-# Faults
-# ==============================================================================
-
-# The base budgets back in the late SDC fall short of the two entries above.
-[[fault]]
-patch = "tests/cases/faults/eco_base_budgets.patch"
-fails = "sdc"
