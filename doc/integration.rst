@@ -30,16 +30,20 @@ Views
 Each revision has a folder of views of its own. The table gives the layout
 and the sign-off run that each folder is built from.
 
-======================== =========== ======================== ==========================
-Folder                   Build       Layout                   Sign-off run
-======================== =========== ======================== ==========================
-``build/views/base``     base        ``build/flow``           ``andernach_tpl-base``
-``build/views/eco``      late        ``build/eco``            ``andernach_tpl-eco``
-``build/views/grade56``  56 GS/s     ``build/grade56/flow``   ``andernach_tpl_grade56``
-======================== =========== ======================== ==========================
+=========================== =========== ====================== =============================
+Folder                      Build       Layout                 Sign-off run
+=========================== =========== ====================== =============================
+``build/views/base``        base        ``build/flow``         ``andernach_tpl-base``
+``build/views/eco``         late        ``build/eco``          ``andernach_tpl-eco``
+``build/views/grade56``     56 GS/s     ``build/grade56/flow`` ``andernach_tpl_grade56``
+``build/views/base_sysref`` base, fixed ``build/sysref/base``  ``andernach_tpl-base_sysref``
+``build/views/eco_sysref``  late, fixed ``build/sysref/eco``   ``andernach_tpl-eco_sysref``
+=========================== =========== ====================== =============================
 
 The grade's folder is built by ``make GRADE=grade56 views``, and section
-Speed grade gives what differs at its boundary.
+Speed grade gives what differs at its boundary. The folders of the two
+revisions with the SYSREF modes fix are built by ``make sysref-views``, and
+section SYSREF modes fix gives what changes for the top level.
 
 ``make views`` builds both folders from the final layout and the output of
 the whole sign-off run of each revision. It fails when either is missing,
@@ -376,6 +380,42 @@ pins and obstructions, and the timing views gain no arc. The spare flops lie
 on the scan chains, so the chain lengths in ``scan_chains.txt`` grow by 67
 flops over all 17 chains. A later fix that uses spares changes only metal and
 via layers inside the block.
+
+SYSREF modes fix
+================
+
+The base and late revisions also come with the SYSREF modes fix, which adds
+``SYSREF_CTRL`` and ``STATUS.SYSREF_ARMED`` (Andernach-TPL interface, section
+3.1). The fix changes only metal and via layers: every cell, its place and the
+fill, and so every base layer, pin, the pin order and the outline, stay as in
+release 1.4, as sign-off's ``frozen`` check holds. Each fixed revision's
+abstract therefore equals its unfixed revision's, which ``make
+sysref-lef-compare`` checks, and the top level places and routes either in
+the same way. The speed grade keeps release 1.4's function.
+
+Software tells the two silicon versions apart by a read of 0x0005, which is
+answered UNMAPPED without the fix and OK with it. A host that never writes
+``SYSREF_CTRL`` sees release 1.4's behaviour, since MODE resets to 0.
+
+The clock tree is unchanged. The fix opens one spare clock gate, whose eight
+flops join ``clk``'s sinks, and the clock-tree check judges them with the
+rest. The figures below come from the sign-off runs
+``andernach_tpl-base_sysref`` and ``andernach_tpl-eco_sysref``, recorded in
+the run record "SYSREF fix 1", against release 1.4's.
+
+=================== =============== =============== ================ ================
+Figure              Base, 1.4       Base, fixed     Late, 1.4        Late, fixed
+=================== =============== =============== ================ ================
+Setup at SS         +74.4 ps        +49.8 ps        +74.4 ps         +50.0 ps
+Hold at FF          +9.3 ps         +9.3 ps         +9.3 ps          +9.3 ps
+Power at TT         86.745 mW       86.807 mW       88.32 mW         88.378 mW
+Static IR, VDD      1.32%           1.32%           1.47%            1.47%
+Static IR, VSS      1.00%           1.00%           1.09%            1.09%
+=================== =============== =============== ================ ================
+
+The port budgets, the latency and the clock latency to balance to are those
+of the unfixed revision. The fixed views stand in ``build/views/base_sysref``
+and ``build/views/eco_sysref``.
 
 Speed grade
 ===========

@@ -6,7 +6,8 @@ Andernach-TPL runs
 
 Each run that decided something has a record in this folder. The table lists
 every run of the base revision and of the late change. The sign-off runs are
-recorded in ``signoff_base.rst`` and ``signoff_eco.rst``, and the release runs
+recorded in ``signoff_base.rst`` and ``signoff_eco.rst``, the SYSREF modes
+fix in ``sysref_1.rst``, and the release runs
 of both in ``release_1.rst``, ``release_2.rst``, ``release_3.rst``,
 ``release_4.rst`` and ``release_5.rst``. Slacks are at SS in ps, hold at FF,
 and overflow is the global router's count of gcell edges over their reserve.
@@ -60,6 +61,16 @@ spares-c1   GDS (trial)      +65.2   0      +12.1  5        -     -          ``s
 spares-c2   GDS              +69.8   0      +12.1  4        -     -          ``spares_1.rst``
 release-5   GDS, base, late  +74.4   0      +9.3   4        0     10,867     ``release_5.rst``
 release-5g  GDS, grade       +65.2   0      +5.3   14       0     10,814     ``release_5.rst``
+fix-1       fix, base        -340.6  -      +50.4  -        0     10,867     ``sysref_1.rst``
+fix-2       fix, base        -253.3  -      +67.0  -        0     10,867     ``sysref_1.rst``
+fix-3       fix, base        -51.1   -      +48.0  -        0     10,867     ``sysref_1.rst``
+fix-4       fix, base        +35.1   0      +62.9  -        0     10,867     ``sysref_1.rst``
+fix-5       fix, base        -23.9   -23.9  +69.9  -        0     10,867     ``sysref_1.rst``
+fix-6       fix, base        -92.3   -101.0 +73.4  -        0     10,867     ``sysref_1.rst``
+fix-7       fix, base        -291.9  -1547  +74.2  -        0     10,867     ``sysref_1.rst``
+fix-8       fix, both        +47.3   0      +63.4  -        0     10,867     ``sysref_1.rst``
+sysref-b    sign-off, base   +49.8   0      +9.3   -        0     10,867     ``sysref_1.rst``
+sysref-e    sign-off, late   +50.0   0      +9.3   -        0     10,867     ``sysref_1.rst``
 =========== ================ ======= ====== ====== ======== ===== ========== ====================
 
 A dash means that the run stopped on another fault before that figure was

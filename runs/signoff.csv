@@ -16,6 +16,24 @@ andernach_tpl-base,setup_slack_ns,0.07167
 andernach_tpl-base,synth_cells,57183
 andernach_tpl-base,timed_endpoints,60317
 andernach_tpl-base,wire_length_um,704010
+andernach_tpl-base_sysref,bench_latency_cycles,10
+andernach_tpl-base_sysref,bench_samples_per_cycle,48
+andernach_tpl-base_sysref,bench_window_end_ns,2780.79
+andernach_tpl-base_sysref,bench_window_start_ns,1276.13
+andernach_tpl-base_sysref,cell_area_um2,10867.3
+andernach_tpl-base_sysref,core_area_um2,33635.4
+andernach_tpl-base_sysref,die_area_um2,34454.3
+andernach_tpl-base_sysref,excepted_endpoints,6468
+andernach_tpl-base_sysref,exceptions,34
+andernach_tpl-base_sysref,fix_cells_changed,0
+andernach_tpl-base_sysref,hold_slack_ns,0.009272
+andernach_tpl-base_sysref,max_delays_ns,14.9412
+andernach_tpl-base_sysref,period_ns,0.94117
+andernach_tpl-base_sysref,power_mw,86.8067
+andernach_tpl-base_sysref,setup_slack_ns,0.049848
+andernach_tpl-base_sysref,synth_cells,57630
+andernach_tpl-base_sysref,timed_endpoints,60463
+andernach_tpl-base_sysref,wire_length_um,717831
 andernach_tpl-eco,bench_latency_cycles,10
 andernach_tpl-eco,bench_samples_per_cycle,48
 andernach_tpl-eco,bench_window_end_ns,2780.79
@@ -34,6 +52,24 @@ andernach_tpl-eco,setup_slack_ns,0.074428
 andernach_tpl-eco,synth_cells,57183
 andernach_tpl-eco,timed_endpoints,60451
 andernach_tpl-eco,wire_length_um,788041
+andernach_tpl-eco_sysref,bench_latency_cycles,10
+andernach_tpl-eco_sysref,bench_samples_per_cycle,48
+andernach_tpl-eco_sysref,bench_window_end_ns,2780.79
+andernach_tpl-eco_sysref,bench_window_start_ns,1276.13
+andernach_tpl-eco_sysref,cell_area_um2,10867.4
+andernach_tpl-eco_sysref,core_area_um2,33635.4
+andernach_tpl-eco_sysref,die_area_um2,34454.3
+andernach_tpl-eco_sysref,excepted_endpoints,6468
+andernach_tpl-eco_sysref,exceptions,34
+andernach_tpl-eco_sysref,fix_cells_changed,0
+andernach_tpl-eco_sysref,hold_slack_ns,0.009271
+andernach_tpl-eco_sysref,max_delays_ns,14.9412
+andernach_tpl-eco_sysref,period_ns,0.94117
+andernach_tpl-eco_sysref,power_mw,88.3784
+andernach_tpl-eco_sysref,setup_slack_ns,0.049996
+andernach_tpl-eco_sysref,synth_cells,57630
+andernach_tpl-eco_sysref,timed_endpoints,60463
+andernach_tpl-eco_sysref,wire_length_um,790582
 andernach_tpl_grade56,bench_latency_cycles,10
 andernach_tpl_grade56,bench_samples_per_cycle,48
 andernach_tpl_grade56,bench_window_end_ns,2573.7
