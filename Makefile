@@ -273,11 +273,36 @@ DELAY_CELLS_MAX_SRAM      := $(if $(GRADE),,2981)
 # is there to read, and the target fails at the end.
 SIGNOFF_FAILED := build/signoff/failed.txt
 
-.PHONY: signoff signoff-grade equiv-final
+# The independent builds are signed off in two lanes side by side: the base,
+# the late change and the speed grade in one, at THREADS, and the two fixed
+# revisions in the other, at the cores that the first leaves
+# (SIDE_THREADS). The late change's layout and both fixes are made before the
+# lanes part, so that no two makes judge the same stamp at once. Each lane's
+# output goes to a log of its own, printed when both end. The fixed views
+# come last, as their abstracts are compared with the released views.
+SIDE_THREADS ?= 7
+SIGNOFF_LANE_DIR  := build/signoff/lanes
+SIGNOFF_LANE_LOGS := $(addprefix $(SIGNOFF_LANE_DIR)/,released.log fixed.log)
+
+.PHONY: signoff signoff-released signoff-grade equiv-final
 
 ifeq ($(GRADE),)
 signoff: layout
-	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED)
+	@mkdir -p $(dir $(SIGNOFF_FAILED)) $(SIGNOFF_LANE_DIR) && rm -f $(SIGNOFF_FAILED) $(SYSREF_FAILED) $(SIGNOFF_LANE_LOGS)
+	$(MAKE) eco sysref-synth $(sysref_layouts)
+	@echo "signoff: lanes side by side, logs in $(SIGNOFF_LANE_LOGS)"
+	@$(MAKE) signoff-released > $(SIGNOFF_LANE_DIR)/released.log 2>&1 & released=$$!; \
+	  $(MAKE) sysref-signoff-runs SYSREF_THREADS=$(SIDE_THREADS) > $(SIGNOFF_LANE_DIR)/fixed.log 2>&1 \
+	    || echo fixed-lane >> $(SIGNOFF_FAILED); \
+	  wait $$released || echo released-lane >> $(SIGNOFF_FAILED); \
+	  cat $(SIGNOFF_LANE_LOGS)
+	$(MAKE) sysref-views || echo sysref-views >> $(SIGNOFF_FAILED)
+	$(MAKE) sysref-lef-compare || echo sysref-lef-compare >> $(SIGNOFF_FAILED)
+	@if [ -s $(SYSREF_FAILED) ]; then cat $(SYSREF_FAILED) >> $(SIGNOFF_FAILED); fi
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "sign-off failed: $$(cat $(SIGNOFF_FAILED))"; exit 1; fi
+
+# The first lane: the base, the late change, their views and the speed grade
+signoff-released:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || echo base >> $(SIGNOFF_FAILED)
 	$(MAKE) checks $(call final_checks,build/flow,build/signoff/$(TOP)-base)
 	$(MAKE) layout-inputs
@@ -286,9 +311,7 @@ signoff: layout
 	$(MAKE) checks $(call final_checks,build/eco,build/signoff/$(TOP)-eco)
 	$(MAKE) views views-cases
 	$(MAKE) delay-cells
-	$(MAKE) sysref-signoff || echo sysref >> $(SIGNOFF_FAILED)
 	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) signoff-grade || echo $(grade) >> $(SIGNOFF_FAILED);)
-	@if [ -s $(SIGNOFF_FAILED) ]; then echo "sign-off failed: $$(cat $(SIGNOFF_FAILED))"; exit 1; fi
 else
 signoff: signoff-grade
 endif
@@ -414,13 +437,24 @@ sysref_layouts = $(foreach revision,$(SYSREF_REVISIONS),$(addprefix $(SYSREF_DIR
 
 sysref-signoff: sysref-synth $(sysref_layouts)
 	@rm -f $(SYSREF_FAILED)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) -D revision=base_sysref $(SIGNOFF_FLAGS) || echo base_sysref >> $(SYSREF_FAILED)
-	$(MAKE) sysref-checks REV=base
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) -D revision=eco_sysref $(SIGNOFF_FLAGS) || echo eco_sysref >> $(SYSREF_FAILED)
-	$(MAKE) sysref-checks REV=eco
-	$(MAKE) delay-cells DELAY_CELLS_NETLISTS='$(addprefix $(SYSREF_DIR)/,base/final.v eco/final.v)' \
-	  DELAY_CELLS_DIR=$(CHECK_DIR)/delay_cells_sysref
+	$(MAKE) sysref-signoff-runs
 	$(MAKE) sysref-views
 	$(MAKE) sysref-lef-compare
 	@if [ -s $(SYSREF_FAILED) ]; then echo "sign-off failed: $$(cat $(SYSREF_FAILED))"; exit 1; fi
+
+# The runs and checks of both fixed revisions, on layouts made before. Each
+# check writes to a folder of its own, and the shared files that the first
+# lane of make signoff may judge at the same time are taken as they stand
+# (-o), so that the two lanes can run side by side.
+SYSREF_THREADS ?= $(THREADS)
+sysref_as_is    = $(addprefix -o ,$(SRAM_LIB) $(SRAM_DIR)/sram_lib.sha)
+
+.PHONY: sysref-signoff-runs
+sysref-signoff-runs:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SYSREF_THREADS) -D revision=base_sysref $(SIGNOFF_FLAGS) || echo base_sysref >> $(SYSREF_FAILED)
+	$(MAKE) $(sysref_as_is) sysref-checks REV=base CHECK_DIR=$(CHECK_DIR)/base_sysref
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SYSREF_THREADS) -D revision=eco_sysref $(SIGNOFF_FLAGS) || echo eco_sysref >> $(SYSREF_FAILED)
+	$(MAKE) $(sysref_as_is) sysref-checks REV=eco CHECK_DIR=$(CHECK_DIR)/eco_sysref
+	$(MAKE) delay-cells DELAY_CELLS_NETLISTS='$(addprefix $(SYSREF_DIR)/,base/final.v eco/final.v)' \
+	  DELAY_CELLS_DIR=$(CHECK_DIR)/delay_cells_sysref
 endif
