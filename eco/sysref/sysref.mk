@@ -83,9 +83,13 @@ endef
 
 $(shell mkdir -p $(SYSREF_DIR)/base $(SYSREF_DIR)/eco)
 
-# The start is checked against release 1.4 before anything is changed.
-$(SYSREF_DIR)/%/fix.sha: FORCE
+# The start is checked against release 1.4 before anything is changed. The
+# stamp hashes the patch netlist and the start, so both are made first.
+$(SYSREF_DIR)/%/fix.sha: $(SYSREF_PATCH) FORCE
 	$(call stamp,$(sysref_scripts) $(SYSREF_PATCH) $(call sysref_sdc,$*) $(call sysref_start_def,$*),$(SYSREF_THREADS))
+
+$(SYSREF_DIR)/base/fix.sha: $(FLOW_DIR)/final.def
+$(SYSREF_DIR)/eco/fix.sha: $(ECO_DIR)/final.def
 
 $(SYSREF_DIR)/base/final.def: $(SYSREF_DIR)/base/fix.sha $(SYSREF_PATCH) $(FLOW_DIR)/final.def
 	$(MAKE) sysref-start-check REV=base
