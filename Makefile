@@ -275,12 +275,13 @@ SIGNOFF_FAILED := build/signoff/failed.txt
 
 # The independent builds are signed off in two lanes side by side: the base,
 # the late change and the speed grade in one, at THREADS, and the two fixed
-# revisions in the other, at the cores that the first leaves
-# (SIDE_THREADS). The late change's layout and both fixes are made before the
+# revisions in the other, at SIDE_THREADS, which with THREADS stays within the
+# 15 cores and keeps two whole sign-off runs within the machine's memory (one
+# run at eight threads reached 19 GB in its first 13 minutes). The late change's layout and both fixes are made before the
 # lanes part, so that no two makes judge the same stamp at once. Each lane's
 # output goes to a log of its own, printed when both end. The fixed views
 # come last, as their abstracts are compared with the released views.
-SIDE_THREADS ?= 7
+SIDE_THREADS ?= 4
 SIGNOFF_LANE_DIR  := build/signoff/lanes
 SIGNOFF_LANE_LOGS := $(addprefix $(SIGNOFF_LANE_DIR)/,released.log fixed.log)
 
