@@ -293,7 +293,7 @@ signoff: layout
 	$(MAKE) eco sysref-synth $(sysref_layouts)
 	@echo "signoff: lanes side by side, logs in $(SIGNOFF_LANE_LOGS)"
 	@$(MAKE) signoff-released > $(SIGNOFF_LANE_DIR)/released.log 2>&1 & released=$$!; \
-	  $(MAKE) sysref-signoff-runs SYSREF_THREADS=$(SIDE_THREADS) > $(SIGNOFF_LANE_DIR)/fixed.log 2>&1 \
+	  $(MAKE) sysref-signoff-runs SYSREF_SIGNOFF_THREADS=$(SIDE_THREADS) > $(SIGNOFF_LANE_DIR)/fixed.log 2>&1 \
 	    || echo fixed-lane >> $(SIGNOFF_FAILED); \
 	  wait $$released || echo released-lane >> $(SIGNOFF_FAILED); \
 	  cat $(SIGNOFF_LANE_LOGS)
@@ -447,14 +447,14 @@ sysref-signoff: sysref-synth $(sysref_layouts)
 # check writes to a folder of its own, and the shared files that the first
 # lane of make signoff may judge at the same time are taken as they stand
 # (-o), so that the two lanes can run side by side.
-SYSREF_THREADS ?= $(THREADS)
+SYSREF_SIGNOFF_THREADS ?= $(THREADS)
 sysref_as_is    = $(addprefix -o ,$(SRAM_LIB) $(SRAM_DIR)/sram_lib.sha)
 
 .PHONY: sysref-signoff-runs
 sysref-signoff-runs:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SYSREF_THREADS) -D revision=base_sysref $(SIGNOFF_FLAGS) || echo base_sysref >> $(SYSREF_FAILED)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SYSREF_SIGNOFF_THREADS) -D revision=base_sysref $(SIGNOFF_FLAGS) || echo base_sysref >> $(SYSREF_FAILED)
 	$(MAKE) $(sysref_as_is) sysref-checks REV=base CHECK_DIR=$(CHECK_DIR)/base_sysref
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SYSREF_THREADS) -D revision=eco_sysref $(SIGNOFF_FLAGS) || echo eco_sysref >> $(SYSREF_FAILED)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SYSREF_SIGNOFF_THREADS) -D revision=eco_sysref $(SIGNOFF_FLAGS) || echo eco_sysref >> $(SYSREF_FAILED)
 	$(MAKE) $(sysref_as_is) sysref-checks REV=eco CHECK_DIR=$(CHECK_DIR)/eco_sysref
 	$(MAKE) delay-cells DELAY_CELLS_NETLISTS='$(addprefix $(SYSREF_DIR)/,base/final.v eco/final.v)' \
 	  DELAY_CELLS_DIR=$(CHECK_DIR)/delay_cells_sysref
