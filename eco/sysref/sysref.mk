@@ -134,3 +134,17 @@ sysref-eco: $(SYSREF_DIR)/eco/final.gds $(SYSREF_DIR)/eco/final.v $(SYSREF_DIR)/
 .PHONY: sysref-model-test
 sysref-model-test: sysref-sources
 	SYSREF_MODEL_DIR=$(SYSREF_SRC)/model python3 -m pytest -q -p no:cacheprovider tests/test_model_sysref.py
+
+# ==============================================================================
+# Picture
+# ==============================================================================
+
+# The fixed base with the spares that the fix used and the wires of their
+# nets, drawn from its DEF by the project's own script
+SYSREF_PICTURE ?= runs/andernach_tpl_sysref.png
+
+.PHONY: sysref-picture
+sysref-picture: $(SYSREF_DIR)/base/final.def
+	@mkdir -p $(dir $(SYSREF_PICTURE))
+	$(PYTHON) scripts/fix_picture.py --def $< --used $(SYSREF_DIR)/base/used_spares.txt \
+	  --lef $(FLOW_LEFS) --width 1200 -o $(SYSREF_PICTURE)
