@@ -399,16 +399,18 @@ answered UNMAPPED without the fix and OK with it. A host that never writes
 
 The clock tree is unchanged. The fix opens one spare clock gate, whose eight
 flops join ``clk``'s sinks, and the clock-tree check judges them with the
-rest. The figures below come from the sign-off runs
-``andernach_tpl-base_sysref`` and ``andernach_tpl-eco_sysref``, recorded in
-the run record "SYSREF fix 1", against release 1.4's.
+rest. The figures below come from the release run of version 1.5 (run
+record "Release 1.5"): its sign-off runs ``andernach_tpl-base_sysref`` and
+``andernach_tpl-eco_sysref`` against the unfixed revisions of the same run,
+which are release 1.4's layouts. They equal the figures of the run record
+"SYSREF fix 1".
 
 =================== =============== =============== ================ ================
-Figure              Base, 1.4       Base, fixed     Late, 1.4        Late, fixed
+Figure              Base            Base, fixed     Late             Late, fixed
 =================== =============== =============== ================ ================
 Setup at SS         +74.4 ps        +49.8 ps        +74.4 ps         +50.0 ps
 Hold at FF          +9.3 ps         +9.3 ps         +9.3 ps          +9.3 ps
-Power at TT         86.745 mW       86.807 mW       88.32 mW         88.378 mW
+Power at TT         86.745 mW       86.807 mW       88.317 mW        88.378 mW
 Static IR, VDD      1.32%           1.32%           1.47%            1.47%
 Static IR, VSS      1.00%           1.00%           1.09%            1.09%
 =================== =============== =============== ================ ================

@@ -9,7 +9,7 @@ every run of the base revision and of the late change. The sign-off runs are
 recorded in ``signoff_base.rst`` and ``signoff_eco.rst``, the SYSREF modes
 fix in ``sysref_1.rst``, and the release runs
 of both in ``release_1.rst``, ``release_2.rst``, ``release_3.rst``,
-``release_4.rst`` and ``release_5.rst``. Slacks are at SS in ps, hold at FF,
+``release_4.rst``, ``release_5.rst`` and ``release_6.rst``. Slacks are at SS in ps, hold at FF,
 and overflow is the global router's count of gcell edges over their reserve.
 
 Run table
@@ -71,6 +71,9 @@ fix-7       fix, base        -291.9  -1547  +74.2  -        0     10,867     ``s
 fix-8       fix, both        +47.3   0      +63.4  -        0     10,867     ``sysref_1.rst``
 sysref-b    sign-off, base   +49.8   0      +9.3   -        0     10,867     ``sysref_1.rst``
 sysref-e    sign-off, late   +50.0   0      +9.3   -        0     10,867     ``sysref_1.rst``
+release-6   GDS, base, late  +74.4   0      +9.3   4        0     10,867     ``release_6.rst``
+release-6f  GDS, both fixed  +49.8   0      +9.3   -        0     10,867     ``release_6.rst``
+release-6g  GDS, grade       +65.2   0      +5.3   14       0     10,814     ``release_6.rst``
 =========== ================ ======= ====== ====== ======== ===== ========== ====================
 
 A dash means that the run stopped on another fault before that figure was

@@ -106,5 +106,7 @@ with the eight flops of the opened gate counted, SLVT share and the spare
 check with the list of used spares). The views of both fixed revisions were
 built from these runs, against release 1.4's views for the abstract
 comparison. These runs were made in the project's working checkout, not in
-a clean clone, and the release run of version 1.5 is still to come. The
+a clean clone. The release run of version 1.5 (run record "Release 1.5")
+later made both fixes again from an empty build folder, with the same
+layouts and figures. The
 speed grade has no fix.
