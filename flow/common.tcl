@@ -267,13 +267,16 @@ proc sram_row_heights {} {
 }
 
 # Slice s uses the SRAM in row floor(s / columns) and column s mod columns.
+proc sram_slot {slice} {
+  return [list [expr {$slice / $::sram_columns}] [expr {$slice % $::sram_columns}]]
+}
+
 proc sram_sites {} {
   set columns [lindex [sram_columns] 0]
   set heights [sram_row_heights]
   set sites [dict create]
   for {set slice 0} {$slice < $::sram_rows * $::sram_columns} {incr slice} {
-    set row [expr {$slice / $::sram_columns}]
-    set column [expr {$slice % $::sram_columns}]
+    lassign [sram_slot $slice] row column
     dict set sites $slice [list [lindex $columns $column] [lindex $heights $row]]
   }
   return $sites
@@ -374,8 +377,7 @@ proc check_macros {} {
     set name [$inst getName]
     set box [$inst getBBox]
     set slice [sram_slice $inst]
-    set row [expr {$slice / $::sram_columns}]
-    set column [expr {$slice % $::sram_columns}]
+    lassign [sram_slot $slice] row column
     set x [$box xMin]
     set y [$box yMin]
     if {[dict get $sites $slice] ne [list $x $y]} {
@@ -472,6 +474,13 @@ proc region_density {box} {
   return [expr {$area / (double($x1 - $x0) * ($y1 - $y0))}]
 }
 
+# The lane band along the east edge, in microns
+proc lane_band_box {} {
+  set core [[ord::get_db_block] getCoreArea]
+  return [list [dbu_to_microns [expr {[$core xMax] - [microns_to_dbu $::lane_band_width]}]] \
+    [dbu_to_microns [$core yMin]] [dbu_to_microns [$core xMax]] [dbu_to_microns [$core yMax]]]
+}
+
 # Channels between the SRAM columns, the crossbar and the lane band
 proc layout_regions {} {
   set core [[ord::get_db_block] getCoreArea]
@@ -511,4 +520,14 @@ proc report_densities {stage} {
   if {$lane_density > $::lane_band_density} {
     error "the lane band is [format %.1f [expr {100 * $lane_density}]]% full, above [expr {100 * $::lane_band_density}]%"
   }
+}
+
+# ==============================================================================
+# Derivative shape
+# ==============================================================================
+
+# A derivative's outline replaces the procedures above that place and name the
+# SRAM field, the regions and the lane band.
+if {[info exists ::env(FLOW_SHAPE)] && $::env(FLOW_SHAPE) ne ""} {
+  source $::env(FLOW_SHAPE)
 }

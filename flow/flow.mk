@@ -13,6 +13,9 @@ FLOW_NETLIST    ?= $(or $(SYNTH_NETLIST),build/synth/andernach_tpl.v)
 FLOW_SDC        ?= $(or $(FUNC_SDC),constraints/func.sdc)
 FLOW_SDC_FILES  ?= $(or $(FUNC_SDC_FILES),$(FLOW_SDC))
 FLOW_SETTINGS   ?=
+FLOW_SHAPE      ?=
+FLOW_FLOORPLAN  ?= floorplan
+FLOW_SPARES     ?= spares
 FLOW_PLATFORM   ?= $(FLOW_HOME)/platforms/asap7
 FLOW_SRAM_LIB   ?= $(or $(SRAM_LIB),$(FLOW_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib)
 FLOW_HOOK_DIR   ?=
@@ -36,7 +39,7 @@ FLOW_LEFS       ?= $(or $(strip $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)), \
 FLOW_LIBS_SS    ?= $(or $(SLOW_LIBS),$(call flow_libs,SS))
 FLOW_LIBS_FF    ?= $(or $(FAST_LIBS),$(call flow_libs,FF))
 
-export FLOW_MESSAGES FLOW_DIR FLOW_THREADS FLOW_NETLIST FLOW_SDC FLOW_SETTINGS FLOW_PLATFORM FLOW_SRAM_LIB FLOW_HOOK_DIR
+export FLOW_MESSAGES FLOW_DIR FLOW_THREADS FLOW_NETLIST FLOW_SDC FLOW_SETTINGS FLOW_SHAPE FLOW_PLATFORM FLOW_SRAM_LIB FLOW_HOOK_DIR
 export FLOW_LEFS FLOW_LIBS_SS FLOW_LIBS_FF
 
 # The placed, scan-stitched design for equivalence and the early sign-off
@@ -45,7 +48,7 @@ PLACED_DEF      := $(FLOW_DIR)/3_place.def
 
 $(shell mkdir -p $(FLOW_DIR)/reports)
 
-flow_scripts     = flow/common.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/scan.tcl $(FLOW_MESSAGES)
+flow_scripts     = flow/common.tcl flow/settings.tcl $(FLOW_SETTINGS) $(FLOW_SHAPE) flow/scan.tcl $(FLOW_MESSAGES)
 flow_hooks       = $(wildcard $(addsuffix /$(1)_*.tcl,$(FLOW_HOOK_DIR)))
 flow_views       = $(FLOW_LEFS) $(FLOW_LIBS_SS) $(FLOW_LIBS_FF) $(FLOW_SRAM_LIB)
 
@@ -74,16 +77,16 @@ place: $(FLOW_DIR)/3_place.odb
 route-estimate: $(FLOW_DIR)/4_route_estimate.ok
 
 $(FLOW_DIR)/1_floorplan.sha: $(FLOW_NETLIST) $(FLOW_SRAM_LIB) FORCE
-	$(call stamp,$(FLOW_NETLIST) $(FLOW_SDC_FILES) flow/floorplan.tcl $(flow_scripts) $(flow_views),$(FLOW_THREADS))
+	$(call stamp,$(FLOW_NETLIST) $(FLOW_SDC_FILES) flow/$(FLOW_FLOORPLAN).tcl $(flow_scripts) $(flow_views),$(FLOW_THREADS))
 
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_floorplan.sha
-	$(call flow_stage,floorplan,1_floorplan)
+	$(call flow_stage,$(FLOW_FLOORPLAN),1_floorplan)
 
 $(FLOW_DIR)/1_spares.sha: FORCE
-	$(call stamp,flow/spares.tcl $(flow_scripts),$(FLOW_THREADS))
+	$(call stamp,flow/$(FLOW_SPARES).tcl $(flow_scripts),$(FLOW_THREADS))
 
 $(FLOW_DIR)/1_spares.odb: $(FLOW_DIR)/1_spares.sha $(FLOW_DIR)/1_floorplan.odb
-	$(call flow_stage,spares,1_spares)
+	$(call flow_stage,$(FLOW_SPARES),1_spares)
 
 $(FLOW_DIR)/2_place_global.sha: FORCE
 	$(call stamp,flow/place_global.tcl $(flow_scripts),$(FLOW_THREADS))
@@ -397,12 +400,22 @@ layout-picture: $(PLACED_DEF)
 	  > $(FLOW_DIR)/picture.log 2>&1 || { tail -n 20 $(FLOW_DIR)/picture.log; exit 1; }
 	$(PYTHON) scripts/shrink_picture.py $(FLOW_DIR)/placed_full.png $(FLOW_PICTURE)
 
-flow_check_args  = --settings flow/settings.tcl --floorplan $(FLOW_DIR)/1_floorplan.def \
+# A derivative names a check of its own outline, its cases, and its settings
+# after the base's.
+FLOW_FLOORPLAN_CHECK    ?= scripts/check_floorplan.py
+FLOW_FLOORPLAN_CASES    ?= tests/cases/floorplan
+FLOW_FLOORPLAN_SETTINGS ?= flow/settings.tcl
+
+flow_check_args  = --settings $(FLOW_FLOORPLAN_SETTINGS) --floorplan $(FLOW_DIR)/1_floorplan.def \
                    --chains $(FLOW_DIR)/scan_chains.txt --lef $(FLOW_LEFS)
 
 check-floorplan: $(PLACED_DEF)
-	$(PYTHON) scripts/check_floorplan.py $(flow_check_args) --placement $(PLACED_DEF)
+	$(PYTHON) $(FLOW_FLOORPLAN_CHECK) $(flow_check_args) --placement $(PLACED_DEF)
 
+# The cases script takes the check and its cases from the environment. They
+# are private to this target, so the layout stages behind it do not see them.
+check-floorplan-cases: private export FLOORPLAN_CHECK := $(FLOW_FLOORPLAN_CHECK)
+check-floorplan-cases: private export FLOORPLAN_CASES := $(FLOW_FLOORPLAN_CASES)
 check-floorplan-cases: $(PLACED_DEF)
 	PYTHON=$(PYTHON) scripts/check_floorplan_cases.sh $(FLOW_DIR)/cases $(PLACED_DEF) $(flow_check_args)
 

@@ -19,9 +19,7 @@ set core [$block getCoreArea]
 
 # The late change brings repeaters into the lane band, so its density is held
 # below the limit with some room to spare for legalization.
-set lane_band [list [dbu_to_microns [expr {[$core xMax] - [microns_to_dbu $lane_band_width]}]] \
-  [dbu_to_microns [$core yMin]] [dbu_to_microns [$core xMax]] [dbu_to_microns [$core yMax]]]
-create_blockage -region $lane_band -max_density [expr {round($lane_band_density * 90)}]
+create_blockage -region [lane_band_box] -max_density [expr {round($lane_band_density * 90)}]
 
 # ==============================================================================
 # Scan chains
