@@ -6,6 +6,8 @@
 
 set -u
 python=${PYTHON:-python3}
+check=${FLOORPLAN_CHECK:-scripts/check_floorplan.py}
+cases=${FLOORPLAN_CASES:-tests/cases/floorplan}
 
 work=$1
 placement=$2
@@ -14,9 +16,10 @@ mkdir -p "$work"
 
 passed=0
 failed=0
-for case in tests/cases/floorplan/*.sed; do
+for case in "$cases"/*.sed; do
   name=$(basename "$case" .sed)
   expect=$(sed -n 's/^# expect: //p' "$case")
+  fault=$(sed -n 's/^# fault: //p' "$case")
   faulty="$work/$name.def"
   log="$work/$name.log"
 
@@ -27,11 +30,14 @@ for case in tests/cases/floorplan/*.sed; do
     continue
   fi
 
-  if "$python" scripts/check_floorplan.py "$@" --placement "$faulty" > "$log" 2>&1; then
+  if "$python" "$check" "$@" --placement "$faulty" > "$log" 2>&1; then
     echo "FAIL $name: the check passed the faulty placement"
     failed=$((failed + 1))
   elif ! grep -q "^$expect" "$log"; then
     echo "FAIL $name: the check failed otherwise than with '$expect'"
+    failed=$((failed + 1))
+  elif [ -n "$fault" ] && ! grep -qF -- "$fault" "$log"; then
+    echo "FAIL $name: the check reported no fault '$fault'"
     failed=$((failed + 1))
   else
     echo "PASS $name: $(grep -m1 "^$expect" "$log")"
