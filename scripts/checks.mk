@@ -22,11 +22,11 @@ $(shell mkdir -p $(CHECK_DIR))
 
 .PHONY: checks checks-cases scan-shift scan-shift-cases xcheck xcheck-cases
 .PHONY: clock-tree clock-tree-cases vt-share vt-share-cases pin-order-cases check-spares check-spares-cases
-.PHONY: check-spares-used-cases placement-digest-cases sysref-start-check
+.PHONY: check-spares-used-cases placement-digest-cases sysref-start-check base-layout-digest base-layout-digest-cases
 
 checks: scan-shift xcheck clock-tree vt-share check-spares
 checks-cases: scan-shift-cases xcheck-cases clock-tree-cases vt-share-cases pin-order-cases check-spares-cases \
-              check-spares-used-cases placement-digest-cases
+              check-spares-used-cases placement-digest-cases base-layout-digest-cases
 
 # ==============================================================================
 # Verdicts
@@ -301,6 +301,48 @@ placement-digest-cases:
 	  sed -f $$case $(PLACEMENT_CASE_BASE) > $$work/changed.def \
 	  && if cmp -s $(PLACEMENT_CASE_BASE) $$work/changed.def; then echo "the case changes nothing in the layout"; false; \
 	     else $(call placement_digest,$$work/changed.def) --check $(PLACEMENT_DIR)/block.txt; fi)
+
+# ==============================================================================
+# Base layout digest
+# ==============================================================================
+
+# The base revision's floorplan and placement must stay as released while the
+# shared layout scripts change for other builds. Its floorplan and placed DEFs
+# are held to the digest written from release 1.5's build. In the base build
+# the placed DEF is PLACED_DEF, so make brings it up to date first. In any
+# other build it is read as it stands.
+BASE_LAYOUT_DIGEST    := flow/released/base_layout.txt
+BASE_LAYOUT_FLOORPLAN := build/flow/1_floorplan.def
+BASE_LAYOUT_PLACED    := build/flow/3_place.def
+LAYOUT_DIGEST_DIR     := $(CHECK_DIR)/layout_digest
+LAYOUT_DIGEST_CASES   := tests/cases/layout-digest
+LAYOUT_DIGEST_PAIR    := $(LAYOUT_DIGEST_CASES)/floorplan.def $(LAYOUT_DIGEST_CASES)/place.def
+
+# $(call layout_digest,FLOORPLAN_DEF PLACED_DEF)
+layout_digest = $(CHECK_PYTHON) scripts/layout_digest.py $(1)
+
+base-layout-digest: $(BASE_LAYOUT_PLACED)
+	@$(call layout_digest,$(BASE_LAYOUT_FLOORPLAN) $(BASE_LAYOUT_PLACED)) --check $(BASE_LAYOUT_DIGEST)
+
+# Each case is a sed script that plants one change in copies of a small
+# floorplan and placement, which must then fail against the digest of the
+# unchanged pair. The cases in digest/ plant a fault in that digest instead.
+base-layout-digest-cases:
+	@mkdir -p $(LAYOUT_DIGEST_DIR)
+	@$(call layout_digest,$(LAYOUT_DIGEST_PAIR)) --output $(LAYOUT_DIGEST_DIR)/block.txt > /dev/null \
+	  && $(call layout_digest,$(LAYOUT_DIGEST_PAIR)) --check $(LAYOUT_DIGEST_DIR)/block.txt > /dev/null \
+	  || { echo "layout-digest cases: the unchanged layout failed"; exit 1; }
+	$(call run_cases,layout-digest,$(wildcard $(LAYOUT_DIGEST_CASES)/*.sed), \
+	  sed -f $$case $(LAYOUT_DIGEST_CASES)/floorplan.def > $$work/floorplan.def \
+	  && sed -f $$case $(LAYOUT_DIGEST_CASES)/place.def > $$work/place.def \
+	  && if cmp -s $(LAYOUT_DIGEST_CASES)/floorplan.def $$work/floorplan.def \
+	       && cmp -s $(LAYOUT_DIGEST_CASES)/place.def $$work/place.def; then \
+	       echo "the case changes nothing in the layout"; false; \
+	     else $(call layout_digest,$$work/floorplan.def $$work/place.def) --check $(LAYOUT_DIGEST_DIR)/block.txt; fi)
+	$(call run_cases,layout-digest-file,$(wildcard $(LAYOUT_DIGEST_CASES)/digest/*.sed), \
+	  sed -f $$case $(LAYOUT_DIGEST_DIR)/block.txt > $$work/digest.txt \
+	  && if cmp -s $(LAYOUT_DIGEST_DIR)/block.txt $$work/digest.txt; then echo "the case changes nothing in the digest"; false; \
+	     else $(call layout_digest,$(LAYOUT_DIGEST_PAIR)) --check $$work/digest.txt; fi)
 
 # ==============================================================================
 # Pin order
