@@ -10,11 +10,15 @@
 SYNTH         := gatesyn
 SYNTH_VERSION  = $(shell $(SYNTH) --version)
 
+# Synthesis repeats exactly only at a fixed thread count. A build whose checks
+# run at fewer threads passes the count it was synthesized at.
+SYNTH_THREADS ?= $(THREADS)
+
 # $(call synthesize,OUT_DIR,SDC)
 # The run record makes a failed SDC command end the run, where it would else
 # only warn (SDC-002). The stage folder guides equivalence.
 synthesize = rm -rf $(1)/stages && env SYNTH_TOP='$(TOP)' SYNTH_DIR='$(1)' SYNTH_SDC='$(2)' \
-                 SYNTH_THREADS='$(THREADS)' SYNTH_LIBS='$(SLOW_LIBS) $(SRAM_LIB)' \
+                 SYNTH_THREADS='$(SYNTH_THREADS)' SYNTH_LIBS='$(SLOW_LIBS) $(SRAM_LIB)' \
                  SYNTH_LEFS='$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)' \
                  SYNTH_FILES='$(RTL_FILES)' SYNTH_INCLUDES='$(RTL_INCLUDES)' \
              $(SYNTH) --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 \
