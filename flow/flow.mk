@@ -401,19 +401,18 @@ layout-picture: $(PLACED_DEF)
 	$(PYTHON) scripts/shrink_picture.py $(FLOW_DIR)/placed_full.png $(FLOW_PICTURE)
 
 # Static IR drop of the placed layout at the signed-off base's logic power and
-# the specification's SRAM power, which sizes the straps. The SRAM view has no
-# power and the router's own drop analysis cannot take a cell's power as
-# given, so OpenROAD runs it.
+# the specification's SRAM power, which sizes the straps
 IR_LOGIC_MW ?= 52
 IR_SRAM_MW  ?= 1.5
 
 .PHONY: ir-estimate
 ir-estimate: $(PLACED_DEF)
+	$(if $(value place_and_route),,$(error no place_and_route command, which tools/tools.mk defines))
 	@echo "ir estimate: $(PLACED_DEF)"
-	@env IR_LIBS='$(FLOW_LIBS_TT)' IR_DEF=$(PLACED_DEF) IR_LOGIC_MW=$(IR_LOGIC_MW) \
-	  IR_SRAM_MW=$(IR_SRAM_MW) IR_REPORT=$(FLOW_DIR)/reports/ir_estimate.rpt \
-	  $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/ir_estimate.tcl \
-	  > $(FLOW_DIR)/ir_estimate.log 2>&1 || { tail -n 20 $(FLOW_DIR)/ir_estimate.log; exit 1; }
+	@env IR_LIBS='$(FLOW_LIBS_TT)' IR_DEF=$(PLACED_DEF) IR_LOGIC_MW=$(IR_LOGIC_MW) IR_SRAM_MW=$(IR_SRAM_MW) \
+	  IR_REPORT=$(FLOW_DIR)/reports/ir_estimate.rpt \
+	  $(call place_and_route,flow/ir_estimate.tcl,$(FLOW_DIR)/ir_estimate.log) > /dev/null 2> $(FLOW_DIR)/ir_estimate.stderr \
+	  || { tail -n 20 $(FLOW_DIR)/ir_estimate.log; cat $(FLOW_DIR)/ir_estimate.stderr; exit 1; }
 	@cat $(FLOW_DIR)/reports/ir_estimate.rpt
 
 # A derivative names a check of its own outline, its cases, and its settings

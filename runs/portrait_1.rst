@@ -61,6 +61,30 @@ f8x3, the first choice of the plan, is kept. The pictures are
 ``runs/andernach_tpl_portrait_placed.png`` (f8x3) and
 ``runs/andernach_tpl_portrait_6x4_placed.png`` (f6x4).
 
+Straps
+======
+
+The M9 straps were then sized on f8x3's placement with ``make ir-estimate``
+(logic scaled to 52 mW, 1.5 mW on each SRAM, supplies along the straps). The
+plan without channel pairs was placed in ``build/portrait_straps9`` from a
+copy of the settings with ``channel_strap_pairs`` set to 0, and the base's
+placement of release 1.5 was estimated the same way for reference.
+
+=========================================== ============ ============
+Placement and straps                        VDD          VSS
+=========================================== ============ ============
+Base, 23 pairs of 145 um                    1.40%        1.70%
+Portrait, 9 pairs (columns and east strip)  2.37%        2.34%
+Portrait, 13 pairs (a pair in each channel) 2.07%        1.49%
+=========================================== ============ ============
+
+The 13 pairs are kept. The base signed off at 1.32% and 1.00% after routing,
+so the estimate reads its VDD rail 0.1 points high and its VSS rail 0.7
+points high. A first version of the estimate ran in OpenROAD (24 minutes a
+placement) and gave 1.09% and 1.61% for the base, 1.84% and 2.04% for 9
+pairs and 1.53% and 1.43% for 13 pairs. The router's own solver, which took
+6 seconds, replaced it.
+
 Not checked
 ===========
 
