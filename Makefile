@@ -12,15 +12,42 @@ THREADS   ?= 8
 
 # The base revision builds in build/. A speed grade builds the same RTL at its
 # own clock in a folder of its own, with make GRADE=NAME and any target below.
-GRADE  ?=
-GRADES := grade56
-BUILD  := build$(if $(GRADE),/$(GRADE))
+# A derivative builds the base's function with the SYSREF modes fix in an
+# outline of its own, with make DERIVATIVE=NAME.
+GRADE       ?=
+GRADES      := grade56
+DERIVATIVE  ?=
+DERIVATIVES := portrait
+BUILD       := build$(if $(GRADE),/$(GRADE))$(if $(DERIVATIVE),/$(DERIVATIVE))
 
 ifneq ($(filter-out $(GRADES),$(GRADE)),)
 $(error GRADE=$(GRADE) is none of $(GRADES))
 endif
+ifneq ($(filter-out $(DERIVATIVES),$(DERIVATIVE)),)
+$(error DERIVATIVE=$(DERIVATIVE) is none of $(DERIVATIVES))
+endif
+ifneq ($(and $(GRADE),$(DERIVATIVE)),)
+$(error GRADE and DERIVATIVE name two builds)
+endif
 
-ifeq ($(GRADE),)
+ifneq ($(DERIVATIVE),)
+BUILD_DESIGN   := design_sysref.json
+DESIGN         ?= $(BUILD_DESIGN)
+SIGNOFF_CONFIG := signoff/$(TOP)_$(DERIVATIVE).toml
+FUNC_SDC       := constraints/func.sdc
+FUNC_SDC_FILES := $(FUNC_SDC)
+FLOW_SETTINGS  := flow/$(DERIVATIVE)/settings.tcl
+FLOW_SHAPE     := flow/$(DERIVATIVE)/shape.tcl
+FLOW_FLOORPLAN := $(DERIVATIVE)/floorplan
+FLOW_SPARES    := $(DERIVATIVE)/spares
+FLOW_PICTURE   := runs/$(TOP)_$(DERIVATIVE)_placed.png
+FLOW_ROUTED_PICTURE := runs/$(TOP)_$(DERIVATIVE)_routed.png
+FLOW_SIGNOFF_DIR := build/signoff/$(TOP)_$(DERIVATIVE)
+VIEW_REVISION  := $(DERIVATIVE)
+FLOW_FLOORPLAN_CHECK    := scripts/check_floorplan_$(DERIVATIVE).py
+FLOW_FLOORPLAN_CASES    := tests/cases/floorplan-$(DERIVATIVE)
+FLOW_FLOORPLAN_SETTINGS := flow/settings.tcl $(FLOW_SETTINGS)
+else ifeq ($(GRADE),)
 BUILD_DESIGN   := design.json
 DESIGN         ?= $(BUILD_DESIGN)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
@@ -98,6 +125,11 @@ include scripts/checks.mk
 ifeq ($(GRADE),)
 -include eco/eco.mk
 -include eco/sysref/sysref.mk
+endif
+
+# A derivative's RTL is the patched copy of the SYSREF modes fix.
+ifneq ($(DERIVATIVE),)
+$(RTL_FILES): | $(SYSREF_SRC)/applied
 endif
 
 # ==============================================================================
@@ -224,14 +256,18 @@ early: $(SRAM_LIB) $(SYNTH_NETLIST) $(EARLY_INPUT)
 
 # The layout stages (floorplan, spares, place and the floorplan check) come
 # from flow/flow.mk. The bench of the base and that of the SYSREF modes fix
-# run side by side on the machine's 15 cores, so that CI stays within 20
-# minutes.
+# run side by side on the machine's 15 cores, and so do the base's layout
+# checks and the derivative's, so that CI stays within 20 minutes. The
+# derivative takes the files that the base's make writes as they stand (-o).
 CI_SYSREF_BENCH_THREADS ?= 7
 
-.PHONY: ci
+.PHONY: ci ci-base ci-derivatives ci-derivative
 ci:
 	$(MAKE) model-test sysref-model-test sram-lib-cases mutant-proofs
 	$(MAKE) -j 2 --output-sync=target bench sysref-bench SYSREF_BENCH_THREADS=$(CI_SYSREF_BENCH_THREADS)
+	$(MAKE) -j 2 --output-sync=target ci-base ci-derivatives
+
+ci-base:
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) equiv
@@ -241,8 +277,21 @@ ci:
 	$(MAKE) check-spares check-spares-cases check-spares-used-cases
 	$(MAKE) scan-shift xcheck vt-share
 	$(MAKE) scan-shift-cases xcheck-cases vt-share-cases pin-order-cases delay-cells-cases lef-compare-cases
-	$(MAKE) placement-digest-cases
+	$(MAKE) placement-digest-cases base-layout-digest base-layout-digest-cases released-hashes-cases
 	$(foreach grade,$(GRADES),$(SIGNOFF) validate signoff/$(TOP)_$(grade).toml &&) true
+
+ci-derivatives:
+	$(foreach derivative,$(DERIVATIVES),$(MAKE) $(lane_as_is) DERIVATIVE=$(derivative) ci-derivative &&) true
+
+# A derivative's configuration, its placement, its floorplan check and its
+# early check on the placed design
+ci-derivative:
+	@test -n "$(DERIVATIVE)" || { echo "ci-derivative needs DERIVATIVE"; exit 1; }
+	$(SIGNOFF) validate $(SIGNOFF_CONFIG)
+	$(MAKE) place
+	$(MAKE) check-floorplan check-floorplan-cases
+	$(MAKE) check-spares
+	$(MAKE) early
 
 # ==============================================================================
 # Sign-off of the revisions and the speed grade
@@ -273,36 +322,46 @@ DELAY_CELLS_MAX_SRAM      := $(if $(GRADE),,2981)
 # is there to read, and the target fails at the end.
 SIGNOFF_FAILED := build/signoff/failed.txt
 
-# The independent builds are signed off in two lanes side by side: the base,
-# the late change and the speed grade in one, at THREADS, and the two fixed
-# revisions in the other, at SIDE_THREADS, which with THREADS stays within the
-# 15 cores and keeps two whole sign-off runs within the machine's memory (one
-# run at eight threads reached 19 GB in its first 13 minutes). The late change's layout and both fixes are made before the
-# lanes part, so that no two makes judge the same stamp at once. Each lane's
-# output goes to a log of its own, printed when both end. The fixed views
-# come last, as their abstracts are compared with the released views.
+# The independent builds are signed off in two lanes side by side, planned
+# from each part's time and peak memory at its thread count in release 1.5
+# and the derivative's trial run (runs/portrait_2.rst). The first lane, at
+# THREADS, takes the base, the late change, their views and the portrait
+# derivative; the second, at SIDE_THREADS, the two fixed revisions and the
+# speed grade. Two whole sign-off runs side by side peaked at 42 GB at eight
+# and four threads, and a third lane would take the machine's memory. The
+# late change's layout, both fixes and the patched sources are made before
+# the lanes part, so that no two makes judge the same stamp at once, and the
+# files that both lanes read are taken as they stand (-o). The grade and the
+# derivative are synthesized and laid out at THREADS in either lane, so that
+# their netlists and layouts repeat the ones closed. Each lane's output goes to a log of its own, printed when
+# both end. The fixed views and every abstract comparison come last, as they
+# read the released views.
 SIDE_THREADS ?= 4
 SIGNOFF_LANE_DIR  := build/signoff/lanes
 SIGNOFF_LANE_LOGS := $(addprefix $(SIGNOFF_LANE_DIR)/,released.log fixed.log)
+lane_as_is         = $(addprefix -o ,$(SRAM_LIB) $(SRAM_DIR)/sram_lib.sha $(SYSREF_DIR)/sources.sha $(SYSREF_SRC)/applied)
 
-.PHONY: signoff signoff-released signoff-grade equiv-final
+.PHONY: signoff signoff-released signoff-fixed signoff-grade signoff-derivative equiv-final
 
-ifeq ($(GRADE),)
+ifneq ($(DERIVATIVE),)
+signoff: signoff-derivative
+else ifeq ($(GRADE),)
 signoff: layout
 	@mkdir -p $(dir $(SIGNOFF_FAILED)) $(SIGNOFF_LANE_DIR) && rm -f $(SIGNOFF_FAILED) $(SYSREF_FAILED) $(SIGNOFF_LANE_LOGS)
 	$(MAKE) eco sysref-synth $(sysref_layouts)
 	@echo "signoff: lanes side by side, logs in $(SIGNOFF_LANE_LOGS)"
 	@$(MAKE) signoff-released > $(SIGNOFF_LANE_DIR)/released.log 2>&1 & released=$$!; \
-	  $(MAKE) sysref-signoff-runs SYSREF_SIGNOFF_THREADS=$(SIDE_THREADS) > $(SIGNOFF_LANE_DIR)/fixed.log 2>&1 \
-	    || echo fixed-lane >> $(SIGNOFF_FAILED); \
+	  $(MAKE) signoff-fixed > $(SIGNOFF_LANE_DIR)/fixed.log 2>&1 || echo fixed-lane >> $(SIGNOFF_FAILED); \
 	  wait $$released || echo released-lane >> $(SIGNOFF_FAILED); \
 	  cat $(SIGNOFF_LANE_LOGS)
 	$(MAKE) sysref-views || echo sysref-views >> $(SIGNOFF_FAILED)
 	$(MAKE) sysref-lef-compare || echo sysref-lef-compare >> $(SIGNOFF_FAILED)
+	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) lef-compare lef-compare-cases || echo $(grade)-lef-compare >> $(SIGNOFF_FAILED);)
+	$(MAKE) released-hashes || echo released-hashes >> $(SIGNOFF_FAILED)
 	@if [ -s $(SYSREF_FAILED) ]; then cat $(SYSREF_FAILED) >> $(SIGNOFF_FAILED); fi
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "sign-off failed: $$(cat $(SIGNOFF_FAILED))"; exit 1; fi
 
-# The first lane: the base, the late change, their views and the speed grade
+# The first lane: the base, the late change, their views and the derivative
 signoff-released:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || echo base >> $(SIGNOFF_FAILED)
 	$(MAKE) checks $(call final_checks,build/flow,build/signoff/$(TOP)-base)
@@ -312,9 +371,17 @@ signoff-released:
 	$(MAKE) checks $(call final_checks,build/eco,build/signoff/$(TOP)-eco)
 	$(MAKE) views views-cases
 	$(MAKE) delay-cells
-	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) signoff-grade || echo $(grade) >> $(SIGNOFF_FAILED);)
+	$(foreach derivative,$(DERIVATIVES),$(MAKE) $(lane_as_is) DERIVATIVE=$(derivative) signoff-derivative \
+	  || echo $(derivative) >> $(SIGNOFF_FAILED);)
+
+# The second lane: both fixed revisions and the speed grade
+signoff-fixed:
+	$(MAKE) sysref-signoff-runs SYSREF_SIGNOFF_THREADS=$(SIDE_THREADS) || echo fixed >> $(SIGNOFF_FAILED)
+	$(foreach grade,$(GRADES),$(MAKE) $(lane_as_is) GRADE=$(grade) THREADS=$(SIDE_THREADS) \
+	  SYNTH_THREADS=$(THREADS) FLOW_THREADS=$(THREADS) signoff-grade || echo $(grade) >> $(SIGNOFF_FAILED);)
 else
 signoff: signoff-grade
+	$(MAKE) lef-compare lef-compare-cases
 endif
 
 # A speed grade from its netlist to GDS, its early check on the placed
@@ -332,9 +399,27 @@ signoff-grade: layout
 	$(MAKE) checks $(call final_checks,$(FLOW_DIR),$(FLOW_SIGNOFF_DIR))
 	$(MAKE) layout-inputs layout-inputs-cases
 	$(MAKE) views
-	$(MAKE) lef-compare lef-compare-cases
 	$(MAKE) delay-cells DELAY_CELLS_NETLISTS=$(FLOW_DIR)/final.v
 	@if [ -s $(GRADE_FAILED) ]; then echo "sign-off failed: $(GRADE)"; exit 1; fi
+
+# A derivative from its netlist to GDS, its early check on the placed design,
+# its whole sign-off run, the proof of its final netlist against the patched
+# RTL, its floorplan check, the project's checks with the patched testbench,
+# and its views. Its delay cells are counted with the base's limits.
+DERIVATIVE_FAILED := $(BUILD)/signoff_failed.txt
+
+signoff-derivative: layout
+	@test -n "$(DERIVATIVE)" || { echo "signoff-derivative needs DERIVATIVE"; exit 1; }
+	@rm -f $(DERIVATIVE_FAILED)
+	$(MAKE) check-floorplan check-floorplan-cases
+	$(MAKE) early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || echo $(DERIVATIVE) >> $(DERIVATIVE_FAILED)
+	$(MAKE) equiv-final
+	$(MAKE) checks $(call final_checks,$(FLOW_DIR),$(FLOW_SIGNOFF_DIR)) CHECK_TB=$(SYSREF_SRC)/tb
+	$(MAKE) layout-inputs
+	$(MAKE) views
+	$(MAKE) delay-cells DELAY_CELLS_NETLISTS=$(FLOW_DIR)/final.v DELAY_CELLS_DIR=$(CHECK_DIR)/delay_cells
+	@if [ -s $(DERIVATIVE_FAILED) ]; then echo "sign-off failed: $(DERIVATIVE)"; exit 1; fi
 
 # The routed netlist against the RTL, with scan_en held at 0 and the scan
 # outputs taken off both designs

@@ -345,6 +345,37 @@ base-layout-digest-cases:
 	     else $(call layout_digest,$(LAYOUT_DIGEST_PAIR)) --check $$work/digest.txt; fi)
 
 # ==============================================================================
+# Released builds
+# ==============================================================================
+
+# The synthesized netlists, final DEF, netlists and GDS of the builds released
+# in 1.5, which later releases rebuild, must keep their hashes.
+RELEASED_HASHES     := flow/released/release_1.5.sha256
+RELEASED_HASHES_DIR := $(CHECK_DIR)/released_hashes
+
+# $(call released_hashes,LIST)
+released_hashes = entries=$$(grep -c '^[0-9a-f]' $(1)); \
+                  if [ "$$entries" -eq 0 ]; then echo "released-hashes: no file to compare in $(1)"; false; \
+                  else grep '^[0-9a-f]' $(1) | sha256sum --check --strict - \
+                    && echo "released-hashes: PASS $$entries files as released"; fi
+
+.PHONY: released-hashes released-hashes-cases
+
+released-hashes:
+	@mkdir -p $(RELEASED_HASHES_DIR)
+	@( $(call released_hashes,$(RELEASED_HASHES)) ) > $(RELEASED_HASHES_DIR)/log 2>&1; status=$$?; \
+	  grep -E 'FAILED|released-hashes:' $(RELEASED_HASHES_DIR)/log; \
+	  [ $$status -eq 0 ] || { echo "released-hashes: FAIL, see $(RELEASED_HASHES_DIR)/log"; exit 1; }
+
+# Each case is a sed script that changes a copy of a list of one small file.
+released-hashes-cases:
+	@( $(call released_hashes,tests/cases/released-hashes/list.sha256) ) > /dev/null \
+	  || { echo "released-hashes cases: the unchanged list failed"; exit 1; }
+	$(call run_cases,released-hashes,$(wildcard tests/cases/released-hashes/*.sed), \
+	  sed -f $$case tests/cases/released-hashes/list.sha256 > $$work/list.sha256 \
+	  && $(call released_hashes,$$work/list.sha256))
+
+# ==============================================================================
 # Pin order
 # ==============================================================================
 

@@ -1,0 +1,3 @@
+# A list that holds no file
+# expect: no file to compare
+/^[0-9a-f]/d
