@@ -87,3 +87,21 @@ andernach_tpl_grade56,setup_slack_ns,0.065188
 andernach_tpl_grade56,synth_cells,56678
 andernach_tpl_grade56,timed_endpoints,60451
 andernach_tpl_grade56,wire_length_um,720708
+andernach_tpl_portrait,bench_latency_cycles,10
+andernach_tpl_portrait,bench_samples_per_cycle,48
+andernach_tpl_portrait,bench_window_end_ns,2780.79
+andernach_tpl_portrait,bench_window_start_ns,1276.13
+andernach_tpl_portrait,cell_area_um2,10930.3
+andernach_tpl_portrait,core_area_um2,33691.8
+andernach_tpl_portrait,core_aspect,1.6003
+andernach_tpl_portrait,die_area_um2,34511.4
+andernach_tpl_portrait,excepted_endpoints,6464
+andernach_tpl_portrait,exceptions,34
+andernach_tpl_portrait,hold_slack_ns,0.009956
+andernach_tpl_portrait,max_delays_ns,14.9412
+andernach_tpl_portrait,period_ns,0.94117
+andernach_tpl_portrait,power_mw,87.2639
+andernach_tpl_portrait,setup_slack_ns,0.088426
+andernach_tpl_portrait,synth_cells,57630
+andernach_tpl_portrait,timed_endpoints,60479
+andernach_tpl_portrait,wire_length_um,711410
