@@ -122,8 +122,10 @@ RTL_INCLUDES := $(call design_list,inc)
 include tools/tools.mk
 -include flow/flow.mk
 include scripts/checks.mk
-ifeq ($(GRADE),)
+ifeq ($(GRADE)$(DERIVATIVE),)
 -include eco/eco.mk
+endif
+ifeq ($(GRADE),)
 -include eco/sysref/sysref.mk
 endif
 
