@@ -252,3 +252,36 @@ No. Failing case                                          Severity Fix          
 Also corrected in the plan: an opened spare gate costs about 20 uW (about 28
 fF of gated clock wire and eight flops), not 1 uW a flop, so the used flops
 come from the parts of at most two gates.
+
+Portrait derivative
+===================
+
+The review of the plan's part on the portrait derivative gave the three
+findings below. The table gives each with the fix that the specification's
+Portrait derivative section carries and the check or run that covers it.
+
+=== ===================================================== ======== ================================================ ==============================
+No. Failing case                                          Severity Fix                                              Covered by
+=== ===================================================== ======== ================================================ ==============================
+44  Floorplan scripts shared with the derivative and      high     The derivative has its own floorplan, pin,       The base layout digest against
+    taking its shape from settings can move a base object          power-grid and spare-grid scripts; the released  release 1.5's in the
+    by a rounding change: a spare column's centre at               builds' scripts and settings stay as in release  continuous integration
+    16.01 um (296.48 sites), rounded where it was                  1.5, and a shared later stage changes only where (``make base-layout-digest``);
+    truncated, moves one site in the base. The continuous          the released builds stay byte for byte the same  the release run's hash
+    integration ran the base only to global placement, so                                                           comparison of the base, late
+    the move would land, both SYSREF fixes would then                                                               change and grade with release
+    stop on their placement digest in the release run,                                                              1.5's
+    and the grade, which has no digest, would be signed
+    off with a changed layout.
+45  A sixth full build in the release run. The last run's medium   Lanes planned from each build's measured time    The derivative's trial run;
+    two lanes used 12 of 15 cores, peaked at 42 of 48 GB           and peak memory at its pinned thread count,      the release run's record, with
+    and took 258 minutes. A third lane would have 3 cores          under about 44 GB together and within about five memory sampled
+    and 6 GB, and a run out of memory ends a released              and a half hours; the derivative lays out at its
+    build's router or DRC, which fails its sign-off. In            own pinned thread count in either lane
+    series the derivative adds a whole build and
+    sign-off.
+46  The derivative's limits held only the die area, so    medium   A goal on the core's height over width, 1.59 to  Sign-off ``goals`` of the
+    the base's landscape core (231.98 x 144.99 um,                 1.61, in the derivative's locked limits          derivative; the outline test
+    34,454 um2) and a square one (185.5 um, 34,410 um2)                                                             of the portrait floorplan
+    would pass.                                                                                                     check
+=== ===================================================== ======== ================================================ ==============================

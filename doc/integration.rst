@@ -10,7 +10,9 @@ stand in the same places. The late revision moves the twelve lanes to the
 east half of the north edge, reroutes their wires, tightens the lane and
 slice budgets and adds one hold buffer at a slice input register. A 56 GS/s
 speed grade builds the base revision's RTL at a faster clock, with the base's
-abstract. This note gives what the top level must provide and what it can
+abstract. A portrait derivative, for a second die, has the function of the
+base revision with the SYSREF modes fix in an outline long north to south,
+with an abstract of its own. This note gives what the top level must provide and what it can
 rely on in each revision. The pins and their behaviour are specified in
 Andernach-TPL interface, and the design in Andernach-TPL block
 specification.
@@ -30,18 +32,21 @@ Views
 Each revision has a folder of views of its own. The table gives the layout
 and the sign-off run that each folder is built from.
 
-=========================== =========== ====================== =============================
-Folder                      Build       Layout                 Sign-off run
-=========================== =========== ====================== =============================
-``build/views/base``        base        ``build/flow``         ``andernach_tpl-base``
-``build/views/eco``         late        ``build/eco``          ``andernach_tpl-eco``
-``build/views/grade56``     56 GS/s     ``build/grade56/flow`` ``andernach_tpl_grade56``
-``build/views/base_sysref`` base, fixed ``build/sysref/base``  ``andernach_tpl-base_sysref``
-``build/views/eco_sysref``  late, fixed ``build/sysref/eco``   ``andernach_tpl-eco_sysref``
-=========================== =========== ====================== =============================
+=========================== =========== ======================= =============================
+Folder                      Build       Layout                  Sign-off run
+=========================== =========== ======================= =============================
+``build/views/base``        base        ``build/flow``          ``andernach_tpl-base``
+``build/views/eco``         late        ``build/eco``           ``andernach_tpl-eco``
+``build/views/grade56``     56 GS/s     ``build/grade56/flow``  ``andernach_tpl_grade56``
+``build/views/base_sysref`` base, fixed ``build/sysref/base``   ``andernach_tpl-base_sysref``
+``build/views/eco_sysref``  late, fixed ``build/sysref/eco``    ``andernach_tpl-eco_sysref``
+``build/views/portrait``    portrait    ``build/portrait/flow`` ``andernach_tpl_portrait``
+=========================== =========== ======================= =============================
 
 The grade's folder is built by ``make GRADE=grade56 views``, and section
-Speed grade gives what differs at its boundary. The folders of the two
+Speed grade gives what differs at its boundary. The derivative's folder is
+built by ``make DERIVATIVE=portrait views``, and section Portrait derivative
+gives its boundary. The folders of the two
 revisions with the SYSREF modes fix are built by ``make sysref-views``, and
 section SYSREF modes fix gives what changes for the top level.
 
@@ -486,3 +491,74 @@ VSS     1.00% (7.0 mV)      1.15% (8.0 mV)      1.50% (10.5 mV)  1.35% (9.5 mV)
 The grade's worst VDD point is a clock leaf buffer beside the SRAM field, at x
 23.76 and y 54.27 um. The reset minimum stays 16 ``cfg_clk`` cycles, which is
 75 ``clk`` cycles of the grade.
+
+Portrait derivative
+===================
+
+The portrait derivative, ``portrait``, is the block for a second die whose
+converter channels stand side by side, each in a tall slot between its
+converter core to the south and its SerDes to the north. It has the function
+of the base revision with the SYSREF modes fix, runs ``clk`` at 941.18 ps,
+and stands in an outline of 1 to 1.6, long north to south. Its abstract
+differs from the base's in outline and pins, so it does not place in the
+base's stead, and the top level of the second die is planned for it alone.
+Its sign-off run is ``andernach_tpl_portrait``, and its views stand in
+``build/views/portrait``, with the same files as every other folder.
+
+Pin plan
+--------
+
+The die is 147.258 by 234.360 um, and the core stands 1.08 um inside it on
+every side. The pins lie on the edges below, as the derivative's floorplan
+places them. All positions are pin centres from the block's southwest corner.
+
+========== ======================================================= ==========
+Edge       Pins                                                    Layers
+========== ======================================================= ==========
+West       108 pins: ``rst_n`` at y 89.100 um, then scan, test,    M4, M6
+           ``sysref`` and configuration up to y 148.496 um
+East       none
+North      597 lane pins from west to east, x 1.164 to 146.076 um  M5, M7
+South      ``clk`` at x 2.064 um                                   M7
+South      672 slice pins in slice order from west to east,        M5, M7
+           x 4.188 to 129.040 um
+========== ======================================================= ==========
+
+The lane pins come in the base's order. The frame outputs
+``lane_frame_count[0]`` to ``[7]`` and ``lane_frame_start`` come first, and
+then each lane from 0 to 11 with its 48 data bits and its ``lane_valid``, each
+lane in a twelfth of the core's width, lane 0 at the west. The slice pins of
+each pair of SRAM columns lie over that pair, 168 pins in 32.0 um. On the west
+edge ``rst_n`` comes first from the south, then each chain's ``scan_in`` and
+``scan_out``, ``test_mode``, ``scan_en``, ``sysref``, ``cfg_clk``,
+``cfg_rst_n``, the request stream and the response stream. ``pin_order.txt``
+lists every pin with its edge, layer, position and order along the edge, as
+for the other builds.
+
+The rules of section Placing the block twice hold for the derivative as
+well. A copy is placed in R0, with its origin at a multiple of 0.192 um in x
+and y, and a routing blockage over it on M1 to M8, and on M9 beside the
+straps, keeps top-level wires off the outline.
+
+Supplies and timing
+-------------------
+
+The supply pins are 13 VDD and 13 VSS straps on M9, 0.8 um wide, running
+north to south over the core's height (VDD from y 1.071 to 233.289 um). They
+stand in pairs with VSS 2.0 um east of VDD, VDD at x 3.860 to 134.300 um: one
+pair over each SRAM column, one in each slice channel and one east of the
+SRAM field. The die must feed them from above along their 232 um length, as
+it feeds the base's along theirs. The block's static IR drop is held to the
+same 2.5% on each rail, with ideal supplies along the straps.
+
+The port budgets are the base's shares of the same period. The top level
+balances ``clk`` and ``cfg_clk`` to the derivative's own mean insertion
+delays, which its sign-off run gives in ``reports/signoff_excerpt.txt`` of its
+views folder, and not to the base's. Its 69 spare groups hold 71 spare flops
+on the scan chains, and ``scan_chains.txt`` gives the chains of its final
+netlist.
+
+The derivative carries ``SYSREF_CTRL`` and ``STATUS.SYSREF_ARMED`` as
+ordinary logic, with the fixed base revision's register map, latencies and
+resets. Software reads 0x0005 on it as on the fixed revisions, and the read is
+answered OK.

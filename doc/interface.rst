@@ -356,7 +356,9 @@ cycles. A ``STATUS`` word that then waits for room in that FIFO keeps its
 value, however long ``cfg_out_ready`` stays low.
 
 ``SYSREF_CTRL`` and ``STATUS.SYSREF_ARMED`` exist in the base and late
-revisions from release 1.5 on, whose layouts carry the SYSREF modes fix. In
+revisions from release 1.5 on, whose layouts carry the SYSREF modes fix. The
+portrait derivative carries them as ordinary logic and behaves exactly as
+those fixed revisions, with the same register map, latencies and resets. In
 the release 1.4 layouts and in the 56 GS/s speed grade, address 0x0005 is
 unmapped, ``STATUS`` bit 2 reads 0 and every captured rising edge of
 ``sysref`` restarts the frames, as with MODE 0.

@@ -599,3 +599,231 @@ Spares used                    97 of 857
 Nets routed again              156
 Cells added, moved or resized  0
 ============================== ==================================================
+
+Portrait derivative
+===================
+
+The portrait derivative, ``portrait``, serves a second die whose converter
+channels stand side by side, each in a tall slot between its converter core to
+the south and its SerDes to the north. It has the function of the base
+revision with the SYSREF modes fix. Its netlist is synthesized with the base's
+settings at 941.18 ps from the frozen RTL with the fix's RTL patch applied,
+the same patched copy that the fixed revisions are proved against. The layout
+is new from synthesis, in an outline of 1 to 1.6, long north to south, and is
+built by ``make DERIVATIVE=portrait`` in ``build/portrait``.
+
+Every other figure of this specification holds for the derivative unchanged:
+the clocks, corners, OCV and uncertainty, the port budgets as shares of the
+period, the insertion and skew limits, the SLVT share, the IR drop limit with
+its SRAM power, the signal and power layers, the starting utilization, full
+scan, the spare kinds and the reset length. Only the outline, pins,
+floorplan, straps, clock tree and spare grid change. The base revision, the
+late change, both fixed revisions and the speed grade stay as released.
+
+Outline
+-------
+
+The core is sized as the base's, on the patched netlist, and turned to stand
+long north to south. The floorplan gives 9,544.0 um2 of cells once the flops
+are swapped for scan flops, and the 24 SRAMs take 5,617.9 um2 by their
+outline. The sizes below follow.
+
+======================== ====================================== =====================
+Quantity                 Derivation                             Value
+======================== ====================================== =====================
+Core area                (9,544 + 5,618) / 0.45                 33,693 um2
+Core width               square root of 0.625 x area, to sites  145.10 um
+Core height              area / width, to rows                  232.20 um
+Height over width        232.20 / 145.10                        1.600
+Die                      core and 1.08 um on each side          147.26 x 234.36 um
+Die area                 147.26 x 234.36                        34,511 um2
+SRAM field               8 columns of 3 and 4 channels, halos   128.4 x 84.4 um
+Strip east of the field  145.10 - 128.4                         16.7 um
+Lane band height         planned                                25 um
+Crossbar band height     232.20 - 84.4 - 25                     about 123 um
+======================== ====================================== =====================
+
+SRAM field
+----------
+
+The SRAMs stand upright, as in the base. Three stack into a column along the
+south core edge, and eight columns stand side by side from the west core
+edge. Column 0 faces east, and the columns then pair back to back, in the
+orientations MY R0 MY R0 MY R0 MY R0 from west to east. A channel of 15.3 um
+follows columns 0, 2, 4 and 6, so that each of the four channels faces two
+columns of pins and holds the input registers, skew-buffer control and
+reconciliation of six slices in 14.2 um of rows between the halos. Slice
+``s`` uses the SRAM in column ``floor(s / 3)`` and row ``s mod 3``, where the
+base uses row ``floor(s / 6)`` and column ``s mod 6``, so that the slices run
+west to east under their pins.
+
+A field of six columns of four, 97 x 112 um with three channels of eight
+slices, was placed and globally routed from the same netlist as well. The
+field of eight columns was kept. Its global route needed 856,351 um of wire
+against 901,485 um, the router ended with 2 gcell edges of overflow against
+15, every layer over the crossbar carried 1 to 2 points less, and each of its
+channels lies under the pins of its own slices. The run record "Portrait 1"
+gives the comparison.
+
+Bands
+-----
+
+The data flows south to north, and the floorplan follows it in the bands
+below.
+
+================= ================= ===============================================
+Band              Height            Contents
+================= ================= ===============================================
+SRAM field        84.4 um           eight SRAM columns of three, four channels of
+                                    six slices, and the strip east of the field
+Crossbar          about 123 um      lane strips running north to south under
+                                    their lane pins, bit strips east to west
+Lane band         25 um             lane registers, lane clock gates, lane port
+                                    buffers, at 50% placement density or less
+West strip        above the field   FIFOs, packet engine, register file, frame
+                                    timer
+================= ================= ===============================================
+
+The west strip has no fence. The placer puts that logic beside its pins on
+the west edge.
+
+Pins
+----
+
+The pins lie on the edges below. Every switching port has a buffer beside it,
+and the pin order file is written by the same script as the other builds'.
+
+========= ============================ ======== ==============================================
+Edge      Pins                         Layers   Placement
+========= ============================ ======== ==============================================
+South     ``clk``                      M7       1.0 um from the southwest corner
+South     ``slice_data``, 672          M5, M7   slice order from west to east, the 168 pins
+                                                of each pair of SRAM columns over that pair's
+                                                32.0 um (one every 0.19 um), the first pair
+                                                from 3 um east of the corner
+North     ``lane_*``, 597              M5, M7   lane order from west to east, each lane's 48
+                                                data bits and ``lane_valid`` in a band of
+                                                12.09 um (a twelfth of the core's width),
+                                                ``lane_frame_count`` and ``lane_frame_start``
+                                                in lane 0's band west of its data
+West      resets, scan, test,          M4, M6   over 60 um from 3 um above the SRAM field,
+          ``sysref``, configuration,            ``rst_n`` southmost
+          108
+East      none
+========= ============================ ======== ==============================================
+
+The 597 lane pins share 145 um of the north edge, against track pitches of
+48 and 64 nm on M5 and M7.
+
+Clock tree
+----------
+
+The clock enters at the southwest corner, and the farthest lane registers, at
+the northeast corner, lie about 377 um from it (Manhattan, 145 + 232 um), as
+in the base. The tree has the base's structure and limits: SLVT buffers and
+an SLVT root buffer, double spacing on the trunk nets on M6 and M7, a leaf
+buffer of its own for each SRAM at the middle of its channel's strap pair,
+and skew aimed at 30 ps. The project's clock-tree check on the routed layout,
+with the parasitics of its sign-off run, gave 268.8 ps of insertion at SS and
+31.9 ps of skew (run record "Portrait 2").
+
+Power grid
+----------
+
+The rails, via stacks and strap sizes are the base's. The M9 straps run the
+core's height, 232 um, in VDD and VSS pairs: one pair centred over each SRAM
+column (8), one in the middle of each channel (4) and one in the strip east of
+the field (1). These 13 pairs stand where the base has 23 pairs 145 um long.
+M8 carries no straps, for the base's reason, and the die must feed the straps
+along their length.
+
+The straps were sized from an estimate of the static IR drop on the placed
+layout (``make ir-estimate``), with the logic scaled to 52 mW, 1.5 mW on each
+SRAM (36 mW, all in the south band) and the supplies along the M9 straps. The
+table gives the estimate for the base's placement, which signed off at 1.32%
+and 1.00%, and for two strap plans of the derivative.
+
+=========================================== ============ ============
+Placement and straps                        VDD          VSS
+=========================================== ============ ============
+Base, 23 pairs of 145 um                    1.40%        1.70%
+Portrait, 9 pairs (columns and east strip)  2.37%        2.34%
+Portrait, 13 pairs (a pair in each channel) 2.07%        1.49%
+=========================================== ============ ============
+
+Without the channel pairs the rails of the channels, which hold most of the
+field's logic between SRAMs, are fed only from the pairs over the columns,
+and both rails came within 0.2 points of the limit. The 13 pairs leave 0.4
+points on VDD, 0.7 points less than the base's estimate, and are used.
+Sign-off of the routed layout at the workload's power gave 1.82% on VDD and
+1.93% on VSS.
+
+Spare grid
+----------
+
+The groups hold the base's kinds and are named as the base's are. 69 groups
+hold 913 cells of 105.0 um2, with 69 ``clk`` spare flops behind 13 spare clock
+gates and 2 ``cfg_clk`` spare flops behind one. The groups stand on the three
+grids below, each point at the centre of its step. The grid north of the field
+divides the core's height into 11 rows of 21.11 um and keeps the 7 that lie
+above the field.
+
+================== ================================ ================== ======
+Grid               Span (um)                        Steps (um)         Groups
+================== ================================ ================== ======
+North of the field 145.10 x 232.20, the 7 rows      7 x 7 of 20.73     49
+                   above the field                  x 21.11
+East strip         16.7 x 84.4                      1 x 4 of 16.7      4
+                                                    x 21.1
+Slice channels     4 centre lines, 84.4 tall        4 of 21.1          16
+Total                                                                  69
+================== ================================ ================== ======
+
+Over the crossbar a cell is at most 10.36 + 10.55 = 20.9 um from its grid's
+nearest point, and the group's own spread adds about 2 um. The other two
+grids have shorter steps across. Every function cell therefore lies within
+the base's reach of 24.5 um of a spare of each kind, which the project's spare
+check holds.
+
+The ``cfg_clk`` flops stand in the groups of the westmost column nearest the
+mean height of the ``cfg_in`` pins (``spare_011_117``) and of
+``cfg_out_valid`` and ``cfg_out_ready`` (``spare_011_138``).
+
+Sign-off and checks
+-------------------
+
+The derivative is signed off by its own configuration,
+``signoff/andernach_tpl_portrait.toml``, in the modes func and shift, with
+its own locked limits in ``signoff/andernach_tpl_portrait.limits.toml``. The
+limits carry the base's figures and two goals on the outline: a die area of
+at most 34,800 um2 and a core height over width of 1.59 to 1.61, which the
+base's landscape core and a square core both fail. The routed netlist is
+proved equal to the patched RTL. The project's checks hold the derivative to
+the rules below.
+
+=============================== ==================================================
+Check                           Rule
+=============================== ==================================================
+Floorplan                       the portrait outline, pin edges and layers,
+                                keep-outs and SRAM orientations
+                                (``make DERIVATIVE=portrait check-floorplan``)
+Utilization                     45% of the core at the floorplan
+Clock tree                      insertion at most 350 ps, skew at most 80 ps
+Threshold voltages              SLVT at most 35% of cells
+Spares                          the derivative's grid, every function cell within
+                                24.5 um of a spare of each kind
+Scan                            shift through every chain
+Resets                          the four-state reset check
+Delay cells                     the base's limits
+Layout inputs                   the final layout against the build's netlist
+                                and constraints
+=============================== ==================================================
+
+The derivative has its own floorplan, pin, power-grid and spare-grid scripts
+in ``flow/portrait/``, and the released builds' scripts and settings are those
+of release 1.5. The shared later stages read the derivative's shape only when
+make names the derivative, so the released builds run them unchanged. The
+continuous integration holds a digest of the base's floorplan and placement
+(macros, pins, taps, spares, straps and cell places) to the one written from
+release 1.5's build, and the release run compares the netlists, DEF and GDS of
+the base, the late change and the speed grade with release 1.5's by hash.
