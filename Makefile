@@ -331,11 +331,12 @@ SIGNOFF_FAILED := build/signoff/failed.txt
 # derivative; the second, at SIDE_THREADS, the two fixed revisions and the
 # speed grade. Two whole sign-off runs side by side peaked at 42 GB at eight
 # and four threads, and a third lane would take the machine's memory. The
-# late change's layout, both fixes and the patched sources are made before
-# the lanes part, so that no two makes judge the same stamp at once, and the
-# files that both lanes read are taken as they stand (-o). The grade and the
-# derivative are synthesized and laid out at THREADS in either lane, so that
-# their netlists and layouts repeat the ones closed. Each lane's output goes to a log of its own, printed when
+# late change's layout, both fixes, the patched sources and the layouts of
+# the grade and the derivative are made at THREADS before the lanes part, so
+# that no two makes judge the same stamp at once and every layout repeats the
+# one closed, and the files that both lanes read are taken as they stand
+# (-o). The grade's make in the second lane keeps its synthesis and layout
+# thread counts at THREADS, so that it finds its stamps as they are. Each lane's output goes to a log of its own, printed when
 # both end. The fixed views and every abstract comparison come last, as they
 # read the released views.
 SIDE_THREADS ?= 4
@@ -351,6 +352,8 @@ else ifeq ($(GRADE),)
 signoff: layout
 	@mkdir -p $(dir $(SIGNOFF_FAILED)) $(SIGNOFF_LANE_DIR) && rm -f $(SIGNOFF_FAILED) $(SYSREF_FAILED) $(SIGNOFF_LANE_LOGS)
 	$(MAKE) eco sysref-synth $(sysref_layouts)
+	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) layout &&) true
+	$(foreach derivative,$(DERIVATIVES),$(MAKE) DERIVATIVE=$(derivative) layout &&) true
 	@echo "signoff: lanes side by side, logs in $(SIGNOFF_LANE_LOGS)"
 	@$(MAKE) signoff-released > $(SIGNOFF_LANE_DIR)/released.log 2>&1 & released=$$!; \
 	  $(MAKE) signoff-fixed > $(SIGNOFF_LANE_DIR)/fixed.log 2>&1 || echo fixed-lane >> $(SIGNOFF_FAILED); \
