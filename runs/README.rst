@@ -7,7 +7,8 @@ Andernach-TPL runs
 Each run that decided something has a record in this folder. The table lists
 every run of the base revision and of the late change. The sign-off runs are
 recorded in ``signoff_base.rst`` and ``signoff_eco.rst``, the SYSREF modes
-fix in ``sysref_1.rst``, and the release runs
+fix in ``sysref_1.rst``, the portrait derivative in ``portrait_1.rst`` and
+``portrait_2.rst``, and the release runs
 of both in ``release_1.rst``, ``release_2.rst``, ``release_3.rst``,
 ``release_4.rst``, ``release_5.rst`` and ``release_6.rst``. Slacks are at SS in ps, hold at FF,
 and overflow is the global router's count of gcell edges over their reserve.
@@ -74,6 +75,10 @@ sysref-e    sign-off, late   +50.0   0      +9.3   -        0     10,867     ``s
 release-6   GDS, base, late  +74.4   0      +9.3   4        0     10,867     ``release_6.rst``
 release-6f  GDS, both fixed  +49.8   0      +9.3   -        0     10,867     ``release_6.rst``
 release-6g  GDS, grade       +65.2   0      +5.3   14       0     10,814     ``release_6.rst``
+por-f8x3    placement, por.  +68.9   0      -6.7   0        -     10,664     ``portrait_1.rst``
+por-f6x4    placement, por.  +79.2   0      -6.7   0        -     10,783     ``portrait_1.rst``
+por-s1      GDS, portrait    +88.4   0      +10.0  1        0     10,930     ``portrait_2.rst``
+por-s2      GDS, portrait    +88.4   0      +10.0  1        0     10,930     ``portrait_2.rst``
 =========== ================ ======= ====== ====== ======== ===== ========== ====================
 
 A dash means that the run stopped on another fault before that figure was
@@ -85,4 +90,7 @@ rows are the 56 GS/s grade at 857.14 ps; its routed rows give sign-off's
 slacks. trace-1 timed both releases' base layouts again with sign-off's
 ``slack`` check and gives release 1.2's figures. The spares rows are the
 layouts with spare cells; spares-1 gives sign-off's slacks, the others the
-flow's own timing on extracted wires.
+flow's own timing on extracted wires. The por rows are the portrait
+derivative: its two SRAM fields at placement, and its two sign-off runs on
+one layout, the first at the release bars, which failed on ``record`` alone,
+and the second with ``--record``.
