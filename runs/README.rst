@@ -79,6 +79,7 @@ por-f8x3    placement, por.  +68.9   0      -6.7   0        -     10,664     ``p
 por-f6x4    placement, por.  +79.2   0      -6.7   0        -     10,783     ``portrait_1.rst``
 por-s1      GDS, portrait    +88.4   0      +10.0  1        0     10,930     ``portrait_2.rst``
 por-s2      GDS, portrait    +88.4   0      +10.0  1        0     10,930     ``portrait_2.rst``
+por-s3      GDS, portrait    +88.4   0      +10.0  1        0     10,930     ``portrait_2.rst``
 =========== ================ ======= ====== ====== ======== ===== ========== ====================
 
 A dash means that the run stopped on another fault before that figure was
@@ -93,4 +94,5 @@ layouts with spare cells; spares-1 gives sign-off's slacks, the others the
 flow's own timing on extracted wires. The por rows are the portrait
 derivative: its two SRAM fields at placement, and its two sign-off runs on
 one layout, the first at the release bars, which failed on ``record`` alone,
-and the second with ``--record``.
+and the second with ``--record``; por-s3 is the derivative's whole part of
+``make signoff`` at the release bars, which passed.

@@ -71,9 +71,9 @@ placement (``runs/portrait_1.rst``) read VSS 0.4 points low.
 Time and memory
 ===============
 
-The table gives each part of the derivative's sign-off on eight threads. The
-early check and the second sign-off run had another sign-off run beside
-them.
+The table gives each part of the derivative's sign-off on eight threads, run
+one by one. The early check and the second sign-off run had another sign-off
+run beside them.
 
 =================================== ================
 Part                                Time
@@ -90,6 +90,14 @@ Layout inputs, delay cells          16 s
 Views                               about 2 min
 Total                               about 76 min
 =================================== ================
+
+The derivative's part of the first lane was then run as that lane runs it,
+``make DERIVATIVE=portrait signoff-derivative SIGNOFF_FLAGS=--release``
+with the shared files taken as they stand, on the same layout and alone on
+the machine: 62 minutes 51 seconds from the floorplan check to the delay
+cells, a peak of 21.2 GB, exit 0, and
+``SIGNOFF PASS andernach_tpl_portrait: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults``, with ``record`` passed (20 of 20).
 
 The first sign-off run, with nothing else of size on the machine, peaked at
 23.6 GB of memory in use, 8 minutes in (the largest single process held 10.2
@@ -112,7 +120,7 @@ Layouts of the base, late change, fixes,    8         15        before
 grade and derivative
 Base and late change, sign-off, checks,     8         183       first
 views, delay cells
-Derivative, floorplan check to views        8         72        first
+Derivative, floorplan check to views        8         63        first
 Fixed base and late change, sign-off,       4         217       second
 checks, delay cells
 Speed grade, early check to views           4         see below second
@@ -125,7 +133,7 @@ sign-off run. Its whole sign-off run at four threads took 67 minutes here
 (SIGNOFF PASS, 29 checks, every figure equal to release 1.5's), on a machine
 that also ran the derivative's second run, its checks and views, and a CI
 run, so its part in the second lane is put at 80 to 90 minutes. The first
-lane then ends after about 255 minutes and the second after about 300 to
+lane then ends after about 246 minutes and the second after about 300 to
 310, and with the 15 minutes of layouts before them and the 6 after, the
 run is forecast to end within 5.3 to 5.5 hours. Giving the grade to the
 first lane instead and the derivative to the second, at four threads, ends
