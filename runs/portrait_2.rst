@@ -160,8 +160,9 @@ floorplan check with its twelve cases, spare check and early check on the
 placed design run beside the base's. A clean clone of commit ``bdff5f9``, run
 as CI runs it (``.ci/run``, empty home and build folders), passed in 18
 minutes 47 seconds, with the grade's four-thread sign-off run still on the
-machine for its first 15 minutes. The base's floorplan and placement matched
-release 1.5's digest there.
+machine for its first 15 minutes, and a clean clone of ``a4c6396``, alone on
+the machine, in 15 minutes 43 seconds. The base's floorplan and placement
+matched release 1.5's digest in both.
 
 Not checked
 ===========
