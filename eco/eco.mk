@@ -47,7 +47,7 @@ endef
 eco: $(ECO_DIR)/final.gds $(ECO_DIR)/final.v
 
 $(ECO_DIR)/route_global.sha: FORCE
-	$(call stamp,eco/route_global.tcl $(eco_scripts) $(ECO_SDC) $(FUNC_SDC) $(ECO_BASE_DB),route_global)
+	$(call stamp,eco/route_global.tcl $(eco_scripts) $(call flow_hooks,eco_route_global) $(ECO_SDC) $(FUNC_SDC) $(ECO_BASE_DB),route_global)
 
 $(ECO_DIR)/eco_route_global.odb: $(ECO_DIR)/route_global.sha $(eco_base)
 	$(call eco_stage,route_global,eco_route_global)

@@ -88,4 +88,10 @@ report_ports eco_final
 if {$violations > 0} {
   error "$violations router violations remain"
 }
+
+# No hold repair follows on the extracted wires, so a miss stops the change here.
+set hold [worst_slack -min -corner ff]
+if {$hold < $eco_route_hold_floor} {
+  error [format "hold slack %.1f ps at ff is below %.1f ps on the extracted wires" $hold $eco_route_hold_floor]
+}
 puts "eco_route_detail: [expr {([clock milliseconds] - $stage_start) / 1000}] s"

@@ -151,13 +151,15 @@ puts "eco: [dict size $path_nets] nets on the lane and slice port paths open to 
 # The lane port buffers (BUFx5) were sized in the base for the longest route
 # to the north edge, so they stay as they are. Repeaters go only where the
 # repair finds a limit or a path that calls for them, on free sites along the
-# route. The longer lane wires only add delay, so hold is repaired only where
-# it is missed.
+# route.
 repair_design -max_utilization 0
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal -skip_last_gasp
+
+set hold_repair_args {}
+run_hook eco_route_global_hold
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_args
 set_dont_use $hold_cells
 foreach net $held_nets {
   $net setDoNotTouch 0
