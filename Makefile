@@ -34,8 +34,8 @@ ifneq ($(DERIVATIVE),)
 BUILD_DESIGN   := design_sysref.json
 DESIGN         ?= $(BUILD_DESIGN)
 SIGNOFF_CONFIG := signoff/$(TOP)_$(DERIVATIVE).toml
-FUNC_SDC       := constraints/func.sdc
-FUNC_SDC_FILES := $(FUNC_SDC)
+FUNC_SDC       := constraints/fixed/func.sdc
+FUNC_SDC_FILES := $(FUNC_SDC) constraints/fixed/reset_order.sdc constraints/func.sdc
 FLOW_SETTINGS  := flow/$(DERIVATIVE)/settings.tcl
 FLOW_SHAPE     := flow/$(DERIVATIVE)/shape.tcl
 FLOW_FLOORPLAN := $(DERIVATIVE)/floorplan
@@ -126,6 +126,7 @@ ifeq ($(GRADE)$(DERIVATIVE),)
 -include eco/eco.mk
 endif
 ifeq ($(GRADE),)
+-include eco/reset/reset.mk
 -include eco/sysref/sysref.mk
 endif
 
@@ -265,7 +266,7 @@ CI_SYSREF_BENCH_THREADS ?= 7
 
 .PHONY: ci ci-base ci-derivatives ci-derivative
 ci:
-	$(MAKE) model-test sysref-model-test sram-lib-cases mutant-proofs
+	$(MAKE) model-test sysref-model-test sram-lib-cases mutant-proofs reset-order reset-order-cases
 	$(MAKE) -j 2 --output-sync=target bench sysref-bench SYSREF_BENCH_THREADS=$(CI_SYSREF_BENCH_THREADS)
 	$(MAKE) -j 2 --output-sync=target ci-base ci-derivatives
 
@@ -455,7 +456,8 @@ SYSREF_FAILED        := $(SYSREF_DIR)/signoff_failed.txt
 .PHONY: $(addprefix views-,$(addsuffix _sysref,$(SYSREF_REVISIONS)))
 
 sysref-synth: sysref-sources
-	$(MAKE) synth DESIGN=$(SYSREF_DESIGN) SYNTH_DIR=$(SYSREF_SYNTH_DIR)
+	$(MAKE) synth DESIGN=$(SYSREF_DESIGN) SYNTH_DIR=$(SYSREF_SYNTH_DIR) FUNC_SDC=$(RESET_SDC) \
+	  FUNC_SDC_FILES='$(RESET_SDC_FILES)'
 
 sysref-bench: sysref-sources
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D revision=base_sysref -j $(SYSREF_BENCH_THREADS) \
@@ -490,8 +492,8 @@ sysref-checks: sysref-sources
 # Each fixed revision's views come from its layout and its whole sign-off
 # run, as the unfixed revision's do, and its abstract must equal the
 # unfixed revision's, which must be there.
-sysref_view_sdc_base = $(FLOW_SDC_FILES) $(SHIFT_SDC)
-sysref_view_sdc_eco  = $(ECO_SDC) $(FUNC_SDC) $(SHIFT_SDC)
+sysref_view_sdc_base = $(RESET_SDC_FILES) $(SHIFT_SDC)
+sysref_view_sdc_eco  = $(RESET_ECO_SDC) constraints/fixed/reset_order.sdc $(ECO_SDC) $(FUNC_SDC) $(SHIFT_SDC)
 sysref_view_inputs   = $(addprefix $(SYSREF_DIR)/$(1)/,fix_final.odb final.def final.gds final.v) \
                        $(FLOW_DIR)/scan_chains_final.txt $(sysref_view_sdc_$(1)) signoff/$(1)_sysref.toml
 sysref_view_stamps   = $(foreach revision,$(SYSREF_REVISIONS),$(SYSREF_DIR)/views-$(revision).sha)
@@ -528,6 +530,7 @@ sysref_layouts = $(foreach revision,$(SYSREF_REVISIONS),$(addprefix $(SYSREF_DIR
 
 sysref-signoff: sysref-synth $(sysref_layouts)
 	@rm -f $(SYSREF_FAILED)
+	$(MAKE) reset-order || echo reset-order >> $(SYSREF_FAILED)
 	$(MAKE) sysref-signoff-runs
 	$(MAKE) sysref-views
 	$(MAKE) sysref-lef-compare

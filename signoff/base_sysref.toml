@@ -3,7 +3,8 @@
 # Sign-off part of the base revision with the SYSREF modes fix
 # ==============================================================================
 
-design = "design_sysref.json"
+design  = "design_sysref.json"
+include = ["signoff/reset_order.toml"]
 
 # The patched RTL synthesized with the base's settings, against which the
 # fixed layout's netlist is compared
@@ -18,7 +19,7 @@ gds   = "build/sysref/base/final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["constraints/fixed/func.sdc"]
 
 [[mode]]
 name = "shift"

@@ -4,7 +4,7 @@
 # ==============================================================================
 
 design  = "design_sysref.json"
-include = ["signoff/eco_ports.toml"]
+include = ["signoff/eco_ports.toml", "signoff/reset_order.toml"]
 
 # The patched RTL synthesized with the base's settings, against which the
 # fixed layout's netlist is compared
@@ -19,7 +19,7 @@ gds   = "build/sysref/eco/final.gds"
 
 [[mode]]
 name = "func_eco"
-sdc  = ["constraints/eco/func.sdc"]
+sdc  = ["constraints/fixed/eco_func.sdc"]
 
 [[mode]]
 name = "shift"

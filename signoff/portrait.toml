@@ -16,7 +16,7 @@ gds   = "build/portrait/flow/final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["constraints/fixed/func.sdc"]
 
 [[mode]]
 name = "shift"

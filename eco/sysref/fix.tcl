@@ -862,6 +862,9 @@ foreach gate_name [dict keys $opened] {
   lappend used [list $gate open [$high getName]]
 }
 
+# Reset order fix
+source [file join [file dirname [info script]] .. reset rewire.tcl]
+
 foreach object [dict keys $held] {
   $object setDoNotTouch 1
 }

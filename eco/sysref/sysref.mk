@@ -9,11 +9,13 @@
 
 # The fix changes the RTL, the reference model and the testbench as patches
 # applied to copies, so that rtl/ and tb/ stay as the release 1.4 layouts
-# were built from them.
+# were built from them. The reset order fix's patches follow
+# (eco/reset/reset.mk).
 SYSREF_DIR     := build/sysref
 SYSREF_SRC     := $(SYSREF_DIR)/src
 SYSREF_DESIGN  := design_sysref.json
-SYSREF_PATCHES := eco/sysref/rtl.patch eco/sysref/model.patch eco/sysref/tb.patch
+SYSREF_PATCHES := eco/sysref/rtl.patch eco/sysref/model.patch eco/sysref/tb.patch \
+                  $(RESET_PATCHES)
 SYSREF_COPIED  := rtl tb model
 
 $(shell mkdir -p $(SYSREF_DIR))
@@ -66,8 +68,9 @@ sysref-patch: $(SYSREF_PATCH)
 SYSREF_THREADS   := 8
 sysref_start_db   = $(if $(filter base,$(1)),$(FLOW_DIR)/7_finish.odb,$(ECO_DIR)/eco_final.odb)
 sysref_start_def  = $(if $(filter base,$(1)),$(FLOW_DIR)/final.def,$(ECO_DIR)/final.def)
-sysref_sdc        = $(if $(filter base,$(1)),$(FUNC_SDC),$(ECO_SDC))
-sysref_scripts    = eco/sysref/fix.tcl eco/sysref/taps.tcl flow/common.tcl flow/settings.tcl
+sysref_sdc        = $(if $(filter base,$(1)),$(RESET_SDC),$(RESET_ECO_SDC))
+sysref_sdc_files  = $(call sysref_sdc,$(1)) $(RESET_SDC_FILES) $(if $(filter base,$(1)),,$(ECO_SDC))
+sysref_scripts    = eco/sysref/fix.tcl eco/sysref/taps.tcl eco/reset/rewire.tcl flow/common.tcl flow/settings.tcl
 
 # $(call sysref_fix,REVISION)
 define sysref_fix
@@ -86,7 +89,7 @@ $(shell mkdir -p $(SYSREF_DIR)/base $(SYSREF_DIR)/eco)
 # The start is checked against release 1.4 before anything is changed. The
 # stamp hashes the patch netlist and the start, so both are made first.
 $(SYSREF_DIR)/%/fix.sha: $(SYSREF_PATCH) FORCE
-	$(call stamp,$(sysref_scripts) $(SYSREF_PATCH) $(call sysref_sdc,$*) $(call sysref_start_def,$*),$(SYSREF_THREADS))
+	$(call stamp,$(sysref_scripts) $(SYSREF_PATCH) $(call sysref_sdc_files,$*) $(call sysref_start_def,$*),$(SYSREF_THREADS))
 
 $(SYSREF_DIR)/base/fix.sha: $(FLOW_DIR)/final.def
 $(SYSREF_DIR)/eco/fix.sha: $(ECO_DIR)/final.def
