@@ -28,8 +28,11 @@ No. Failing case                                          Severity Fix          
 4   A cut or rejected packet leaves a partial shadow that high     A cut or rejected packet reloads the shadow      ``packets``, ``resets``
     the next apply makes active.                                   from the active set
 5   A reset of one domain let the config ports take words high     Config logic of both domains reset by either     ``resets``, ``reset_min``,
-    for two or three cycles, and a lone config reset               pin, FIFO halves together, ports gated by the    sign-off crossings
-    made a Gray pointer jump.                                      ``cfg_clk`` synchronizer
+    for two or three cycles, and a lone config reset               pin, ports gated by the ``cfg_clk``              ``make reset-order``,
+    made a Gray pointer jump.                                      synchronizer, and the packet engine's            sign-off crossings
+                                                                   synchronizer fed from it, so the engine and the
+                                                                   ``clk`` FIFO halves enter reset after the ports
+                                                                   close and leave it before they open
 6   At 16 slices the block delivers 32 samples per cycle  medium   Throughput is 2 x ``NUM_SLICES``, and the count  ``workload``
     against a limit of 48.                                         is fixed at 24 before RTL freeze
 7   Clock gates close before their registers load the     medium   Gate enable is current OR next active OR reset,  ``factor``
@@ -61,9 +64,11 @@ No. Failing case                                          Severity Fix          
     word is parsed as a header.                                    after a reset words are discarded until one
 15  A config reset alone clears the shadow while a table  high     Register file and apply state are reset by       ``resets``
     switch is still travelling down the pipeline.                  ``rst_n`` alone, and a started apply completes
-16  ``rst_n`` alone drops ``cfg_out_valid`` between       medium   ``rst_n`` reaches the ``cfg_clk`` side through   ``resets``, sign-off
-    ``cfg_clk`` edges while the host runs.                         the synchronizer's data input, so the ports      crossings
-                                                                   change only on ``cfg_clk`` edges
+16  ``rst_n`` alone drops ``cfg_out_valid`` between       medium   ``rst_n`` reaches the ``cfg_clk`` side through   ``resets``,
+    ``cfg_clk`` edges while the host runs.                         the synchronizer's data input, so the ports      ``make reset-order``,
+                                                                   change only on ``cfg_clk`` edges, and reaches    sign-off crossings
+                                                                   the packet engine only through that side, 2 to
+                                                                   3 ``clk`` edges after the ports close
 17  The lane output budget does not say whether it counts medium   Port budgets count from the mean clock arrival   Sign-off ``sdc`` and timing of
     from the clock pin, which leaves 93 ps in the late             at the registers, and the top level balances its both revisions
     change.                                                        clock to the block's insertion delay

@@ -324,10 +324,11 @@ In scan shift both clocks run at 10 ns, and every port has 40% of the period
 outside the block in both revisions. ``rst_n`` and ``cfg_rst_n`` are
 asynchronous and have no budget. Their delay to the reset synchronizers is
 bounded to one ``clk`` period. ``cfg_clk`` is asynchronous to ``clk``, and
-both clocks must run while a reset is asserted. ``reports/signoff_excerpt.txt``
-in each views folder gives every port group with its hold slack as well. The
-run's tables hold each endpoint's worst path only, and no endpoint's worst
-path starts at ``cfg_in_data``, so its own slack is not given.
+section Resets and configuration gives when the clocks must run.
+``reports/signoff_excerpt.txt`` in each views folder gives every port group
+with its hold slack as well. The run's tables hold each endpoint's worst path
+only, and no endpoint's worst path starts at ``cfg_in_data``, so its own slack
+is not given.
 
 Power and IR drop
 =================
@@ -359,10 +360,14 @@ Resets and configuration
 ========================
 
 ``rst_n`` and ``cfg_rst_n`` are asynchronous and active low, and each must be
-held for at least 16 ``cfg_clk`` cycles. After ``rst_n`` the lanes are invalid
-until the first frame's hold-off of 136 cycles has passed. Configuration
-packets start with bit 31 set, so a host that is not reset with the block
-resynchronizes at its next header.
+held for at least 16 ``cfg_clk`` cycles. Both clocks must run while either
+reset pin is low, and ``clk`` must run on until 3 ``clk`` cycles after the
+``cfg_clk`` side has left reset, 2 to 3 ``cfg_clk`` edges after both pins are
+high. At other times either clock may stop, and the block goes on when it
+restarts. After ``rst_n`` the lanes are invalid until the first frame's
+hold-off of 136 cycles has passed. Configuration packets start with bit 31
+set, so a host that is not reset with the block resynchronizes at its next
+header.
 
 Test
 ====

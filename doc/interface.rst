@@ -159,16 +159,19 @@ frame after a reset is number 0. It starts no later than 16 cycles after
 
 ``sysref`` is captured on every ``clk`` edge. A rising edge is captured on
 edge ``s`` when ``sysref`` is captured high on edge ``s`` after being captured
-low on edge ``s - 1``. The capture before the first edge after a reset counts
-as low, and a ``sysref`` that stays high gives one rising edge. Whether a
-captured rising edge restarts the frames is set by ``SYSREF_CTRL.MODE``
-(section 3.1). When it does, the lane cycle loaded on edge ``s + 9`` is a
-frame start with number 0. This is the lane cycle whose samples, at a delay
-of 0, were captured on edge ``s``. The frame that was running ends early. A
-restart that falls on the cycle of a regular frame start gives a single frame
-start, numbered 0. A table set waiting for a frame start takes the restarted
-one. ``STATUS.SYSREF_SEEN`` is set by the first restart that is taken after a
-reset, so an edge that the mode ignores does not set it.
+low on edge ``s - 1``. After a reset ``sysref`` is first captured on the third
+``clk`` edge after ``rst_n`` rises (the fourth when the release falls in the
+reset synchronizer's recovery window), so a pulse on the first two is not
+seen. The capture before that first one counts as low, and a ``sysref`` that
+stays high gives one rising edge. Whether a captured rising edge restarts the
+frames is set by ``SYSREF_CTRL.MODE`` (section 3.1). When it does, the lane
+cycle loaded on edge ``s + 9`` is a frame start with number 0. This is the
+lane cycle whose samples, at a delay of 0, were captured on edge ``s``. The
+frame that was running ends early. A restart that falls on the cycle of a
+regular frame start gives a single frame start, numbered 0. A table set
+waiting for a frame start takes the restarted one. ``STATUS.SYSREF_SEEN`` is
+set by the first restart that is taken after a reset, so an edge that the mode
+ignores does not set it.
 
 SYSREF modes
 ------------
@@ -216,13 +219,16 @@ of each case in which an edge and a change of the setting meet.
 |                                          | The one-shot stays armed until ``sysref`` is   |
 |                                          | captured low and then high.                    |
 +------------------------------------------+------------------------------------------------+
-| ``cfg_rst_n`` alone after the last       | The set is applied whole at its frame start,   |
-| payload word of a write of               | MODE and arming included. Its response is      |
-| ``SYSREF_CTRL`` and before its frame     | lost.                                          |
-| start                                    |                                                |
+| ``cfg_rst_n`` alone before the set's     | The set is applied whole at its frame start,   |
+| frame start and more than 4 ``clk``      | MODE and arming included. Its response is      |
+| cycles after the last payload word of a  | lost.                                          |
+| write of ``SYSREF_CTRL`` was transferred |                                                |
+| with the packet engine idle              |                                                |
 +------------------------------------------+------------------------------------------------+
-| ``cfg_rst_n`` alone before the last      | Nothing of the write takes effect. MODE and    |
-| payload word of that write               | the arming are unchanged.                      |
+| ``cfg_rst_n`` alone before the last      | Before that word, nothing of the write takes   |
+| payload word of that write, or within 4  | effect, and MODE and the arming are unchanged. |
+| ``clk`` cycles after it, or while an     | Otherwise the set is applied whole as above,   |
+| earlier response is not yet taken        | or nothing of the write takes effect.          |
 +------------------------------------------+------------------------------------------------+
 | ``rst_n``                                | MODE 0 and disarmed. A set waiting for its     |
 |                                          | frame start is dropped.                        |
@@ -261,8 +267,9 @@ ADDR             15:0        first register address
 A write header is followed by ``LEN`` payload words with bit 31 at 0 and the
 register value in bits 30:0, for ``ADDR``, ``ADDR + 1`` and so on. A read
 header has no payload. Each header gets exactly one response packet, in the
-order of the headers. A response is a header word, followed by ``LEN`` data
-words for a read that is accepted.
+order of the headers. The latency of a read's response is not specified. A
+response is a header word, followed by ``LEN`` data words for a read that is
+accepted.
 
 ================ =========== ==================================================
 Response field   Bits        Meaning
@@ -297,10 +304,11 @@ A read of any range within 0x0000 to 0x0005 and a write of any range within
 A rejected header writes nothing, and its response is sent at once. Words with
 bit 31 at 0 that follow it are discarded without notice until the next header.
 Words with bit 31 at 0 that arrive where a header is expected are discarded
-too, and set ``LOST`` in the next response. A header that arrives before a
-write's last payload word cuts that write. The cut write is answered with
-MALFORMED, none of its words take effect, and the new header starts a new
-packet.
+too, and set ``LOST`` in the next response. Only these words and a reset set
+``LOST``, and the words of a rejected or cut packet do not. A header that
+arrives before a write's last payload word cuts that write. The cut write is
+answered with MALFORMED, none of its words take effect, and the new header
+starts a new packet.
 
 Table writes and their apply rule
 ---------------------------------
@@ -315,6 +323,11 @@ that starts after the response is sent uses the new set. The packet engine
 takes no further word between the end of a write and its response, so
 ``cfg_in_ready`` falls once the 8 words of the command FIFO are full. At the
 shortest frame this wait is at most one frame and 7 ``clk`` cycles.
+
+A write whose words wait in the command FIFO behind earlier packets is taken
+only once their responses have been sent, so its set becomes active at a later
+frame start, and which one is not specified. Sets become active in the order
+of their writes, each at a frame start of its own.
 
 A new ``FRAME_LEN`` already sets the length of the frame that starts at ``F``.
 
@@ -346,14 +359,18 @@ Address       Name             Bits  Type  Reset and function
 
 The reset value of ``POSITION[p]`` is ``2 (p mod 24) + p / 24``, which places
 sample 0 of every slice in positions 0 to 23 and sample 1 in positions 24 to
-47. ``STATUS.LANES_VALID`` is 1 when no hold-off is running.
+47. ``STATUS.LANES_VALID`` is 0 from a reset of ``rst_n`` until the first
+hold-off has ended, and then 1 whenever no hold-off is running.
 ``STATUS.SYSREF_SEEN`` is 1 after the first ``sysref`` restart since ``rst_n``
 was last released, and ``STATUS.SYSREF_ARMED`` is 1 while the one-shot of
 MODE 1 is armed. A read samples the three bits in the ``clk`` domain once the
 response word ahead of the ``STATUS`` word has entered the 8-word response
 FIFO, and the value lags the change that it reports by at most 16 ``clk``
-cycles. A ``STATUS`` word that then waits for room in that FIFO keeps its
-value, however long ``cfg_out_ready`` stays low.
+cycles. ``SYSREF_SEEN`` and ``SYSREF_ARMED`` are taken from the frame timer
+and change 6 ``clk`` cycles before the frame start that changes them reaches
+the lane pins, while ``LANES_VALID`` changes on the same edge as
+``lane_valid`` of an active lane. A ``STATUS`` word that then waits for room
+in that FIFO keeps its value, however long ``cfg_out_ready`` stays low.
 
 ``SYSREF_CTRL`` and ``STATUS.SYSREF_ARMED`` exist in the base and late
 revisions from release 1.5 on, whose layouts carry the SYSREF modes fix. The
@@ -361,16 +378,23 @@ portrait derivative carries them as ordinary logic and behaves exactly as
 those fixed revisions, with the same register map, latencies and resets. In
 the release 1.4 layouts and in the 56 GS/s speed grade, address 0x0005 is
 unmapped, ``STATUS`` bit 2 reads 0 and every captured rising edge of
-``sysref`` restarts the frames, as with MODE 0.
+``sysref`` restarts the frames, as with MODE 0. There the packet engine and
+the ``clk`` halves of both FIFOs follow the reset pins rather than the
+``cfg_clk`` side. ``rst_n`` resets them at once, so a word that ``cfg_in``
+takes on the first two ``cfg_clk`` edges after it falls (section 5) enters a
+FIFO whose read side is already in reset, and is lost as in the other builds.
 
 Resets
 ======
 
 Each reset pin is asserted low and asynchronously. Each must be held low for at
-least 16 ``cfg_clk`` cycles (64 ns, 68 ``clk`` cycles), with both clocks
-running. That length lets every synchronous reset behind both reset
-synchronizers take effect and both FIFOs empty. Both pins are held low at
-power-up, and no output is defined before ``rst_n`` is first released. The
+least 16 ``cfg_clk`` cycles (64 ns, 68 ``clk`` cycles). That length lets every
+synchronous reset behind the reset synchronizers take effect and both FIFOs
+empty. Both clocks must run while either reset pin is low, and ``clk`` must run
+on until 3 ``clk`` cycles after the ``cfg_clk`` side has left reset, which it
+does 2 to 3 ``cfg_clk`` edges after both pins are high. At other times either
+clock may stop, and the block goes on when it restarts. Both pins are held low
+at power-up, and no output is defined before ``rst_n`` is first released. The
 table below gives what each reset clears.
 
 ==================================== ====================== ======================
@@ -383,22 +407,34 @@ Frame counter, ``STATUS``            cleared                runs on
 Packet engine, FIFOs, responses      cleared                cleared
 ==================================== ====================== ======================
 
-A reset of ``rst_n`` alone is seen by the ``cfg_clk`` side through a
-synchronizer, so that the configuration ports change only on ``cfg_clk``
-edges while the host runs. ``cfg_in_ready`` and ``cfg_out_valid`` are low from
-the third rising edge of ``cfg_clk`` after ``rst_n`` falls at the latest, and
-a word that the host transfers before then is lost. A reset of ``cfg_rst_n``
-drops ``cfg_in_ready`` and ``cfg_out_valid`` at once, since the host is reset
-with it. Neither port rises again until both reset pins are high and the
-``cfg_clk`` side has left reset. The first word offered after that is taken
-normally.
+A reset of ``rst_n`` alone clears the datapath and the configuration registers
+at once. It reaches the ``cfg_clk`` side through a synchronizer, so that the
+configuration ports change only on ``cfg_clk`` edges while the host runs.
+``cfg_in_ready`` and ``cfg_out_valid`` are low from the third rising edge of
+``cfg_clk`` after ``rst_n`` falls at the latest. On the first two ``cfg_clk``
+edges after it falls ``cfg_in`` may still take a word, which the reset that
+follows drops, and ``cfg_out`` may still give words of a response already in
+the response FIFO. That response can then end early, and the host finds the
+next one by bit 31. The packet engine and the ``clk`` halves of both FIFOs
+enter reset 2 to 3 ``clk`` edges after the ports have closed, so no word moves
+on either port while they are in reset.
+
+A reset of ``cfg_rst_n`` drops ``cfg_in_ready`` and ``cfg_out_valid`` at once
+and resets the packet engine with them. After either reset neither port rises
+again until both reset pins are high and the ``cfg_clk`` side has left reset.
+The packet engine leaves reset 2 to 3 ``clk`` edges after the ``cfg_clk``
+side, before the first ``cfg_clk`` edge at which a port can move a word, and
+the first word offered after that is taken normally.
 
 A reset drops any partial request and any response not yet sent. The first
 response after a reset has ``LOST`` set. A reset of ``cfg_rst_n`` alone does
-not disturb the lanes. A table set whose apply has been requested is completed,
-but its response is lost, and no word is taken until it has reached the lane
-pins. The power-up reset counts as a reset, so the first response ever sent has
-``LOST`` set.
+not disturb the lanes. A write whose last payload word was transferred more
+than 4 ``clk`` cycles before ``cfg_rst_n`` falls, with the packet engine idle
+(every earlier response taken), is applied whole. Within those 4 cycles the
+write is applied whole or not at all. A table set whose apply has been
+requested is completed, but its response is lost, and no word is taken until
+it has reached the lane pins. The power-up reset counts as a reset, so the
+first response ever sent has ``LOST`` set.
 
 Test mode
 =========

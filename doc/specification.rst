@@ -189,23 +189,41 @@ Synchronizer                Clock       Asserted at once   Asserted through two
                                         by                 flops by
 =========================== =========== ================== =====================
 ``u_rst_sync_main``         ``clk``     ``rst_n``
-``u_rst_sync_cfg_main``     ``clk``     ``rst_n``          ``cfg_rst_n``
 ``u_rst_sync_cfg``          ``cfg_clk`` ``cfg_rst_n``      ``rst_n``
+``u_rst_sync_cfg_main``     ``clk``     ``cfg_rst_n``      ``u_rst_sync_cfg``
 =========================== =========== ================== =====================
 
 The first drives the datapath and the register file. The other two drive the
-configuration logic of their domain, both FIFO halves included. The
-configuration ports ``cfg_in_ready`` and ``cfg_out_valid`` are gated by the
-output of ``u_rst_sync_cfg``, a register on ``cfg_clk``. They therefore change
-on ``cfg_clk`` edges while the host runs, and at once only when ``cfg_rst_n``
-resets the host as well.
+configuration logic of their domain: ``u_rst_sync_cfg`` the ``cfg_clk`` halves
+of both FIFOs, and ``u_rst_sync_cfg_main`` the packet engine and the ``clk``
+halves. The configuration ports ``cfg_in_ready`` and ``cfg_out_valid`` are
+gated by the output of ``u_rst_sync_cfg``, a register on ``cfg_clk``. They
+therefore change on ``cfg_clk`` edges while the host runs, and at once only
+when ``cfg_rst_n`` resets the host as well.
+
+``u_rst_sync_cfg_main`` takes the output of ``u_rst_sync_cfg`` as its data, so
+the ``clk`` side of the configuration logic follows the ports into reset and
+out of it, 2 to 3 ``clk`` edges later. On ``rst_n`` alone the packet engine
+still runs while the ports close, and the ``cfg_clk`` halves reset their
+pointers one ``cfg_clk`` edge after that, when the ``clk`` halves are already
+in reset, so neither side of a FIFO sees the other's pointer jump. On release
+the ``clk`` side leaves reset within three ``clk`` periods (2.82 ns) of the
+``cfg_clk`` side, before the next ``cfg_clk`` edge, and ``cfg_in_ready`` rises
+only after that edge. No port therefore moves a word while the logic behind it
+is in reset. ``cfg_rst_n`` clears both configuration synchronizers at once.
+The layouts without the SYSREF modes fix and the speed grade are built from
+the frozen RTL, in which ``u_rst_sync_cfg_main`` is cleared by ``rst_n`` and
+takes ``cfg_rst_n`` as its data. There ``rst_n`` resets the packet engine at
+once, while the ports stay open for up to two more ``cfg_clk`` edges.
 
 The minimum reset length is 16 ``cfg_clk`` cycles (64 ns, 68 ``clk`` cycles).
-The longest sequence that it must cover is ``rst_n`` reaching the ``cfg_clk``
-side through two flops (3 cycles), the configuration synchronizer's release
-(2 cycles), and the emptying of both FIFOs, whose pointers cross in two
-``clk`` or ``cfg_clk`` cycles. The datapath needs three ``clk`` cycles. Sixteen
-``cfg_clk`` cycles leave more than twice that margin.
+The longest sequence that it must cover follows ``rst_n`` alone: ``rst_n``
+reaching the ``cfg_clk`` side through two flops (3 cycles), the packet engine
+following through two ``clk`` flops (3 ``clk`` cycles, within one
+``cfg_clk`` cycle), the emptying of both FIFOs, whose pointers cross in two
+``clk`` or ``cfg_clk`` cycles, and the configuration synchronizer's release
+(2 cycles). That is 8 ``cfg_clk`` cycles. The datapath needs three ``clk``
+cycles. Sixteen ``cfg_clk`` cycles leave twice the longest sequence.
 
 Scan
 ----
