@@ -382,9 +382,36 @@ signoff-released:
 
 # The second lane: both fixed revisions and the speed grade
 signoff-fixed:
+	$(MAKE) $(lane_as_is) reset-order || echo reset-order >> $(SIGNOFF_FAILED)
 	$(MAKE) sysref-signoff-runs SYSREF_SIGNOFF_THREADS=$(SIDE_THREADS) || echo fixed >> $(SIGNOFF_FAILED)
 	$(foreach grade,$(GRADES),$(MAKE) $(lane_as_is) GRADE=$(grade) THREADS=$(SIDE_THREADS) \
 	  SYNTH_THREADS=$(THREADS) FLOW_THREADS=$(THREADS) signoff-grade || echo $(grade) >> $(SIGNOFF_FAILED);)
+
+# The builds that carry the reset order fix alone, in two lanes: both fixed
+# revisions with their views at THREADS, and the derivative at SIDE_THREADS
+# with its synthesis and layout thread counts kept at THREADS. The other
+# builds are laid out again and held to their release's hashes. Their views
+# are not built, so the fixed abstracts are not compared with theirs here.
+SIGNOFF_FIX_LOGS := $(addprefix $(SIGNOFF_LANE_DIR)/,fixes.log derivatives.log)
+
+.PHONY: signoff-fixed-builds
+signoff-fixed-builds: layout
+	@mkdir -p $(dir $(SIGNOFF_FAILED)) $(SIGNOFF_LANE_DIR) && rm -f $(SIGNOFF_FAILED) $(SYSREF_FAILED) $(SIGNOFF_FIX_LOGS)
+	$(MAKE) eco sysref-synth $(sysref_layouts)
+	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) layout &&) true
+	$(foreach derivative,$(DERIVATIVES),$(MAKE) DERIVATIVE=$(derivative) layout &&) true
+	$(MAKE) released-hashes || echo released-hashes >> $(SIGNOFF_FAILED)
+	@echo "signoff: lanes side by side, logs in $(SIGNOFF_FIX_LOGS)"
+	@{ $(MAKE) $(lane_as_is) reset-order || echo reset-order >> $(SIGNOFF_FAILED); \
+	   $(MAKE) sysref-signoff-runs || echo fixed >> $(SIGNOFF_FAILED); \
+	   $(MAKE) sysref-views || echo sysref-views >> $(SIGNOFF_FAILED); } > $(SIGNOFF_LANE_DIR)/fixes.log 2>&1 & fixes=$$!; \
+	  { $(foreach derivative,$(DERIVATIVES),$(MAKE) $(lane_as_is) DERIVATIVE=$(derivative) THREADS=$(SIDE_THREADS) \
+	      SYNTH_THREADS=$(THREADS) FLOW_THREADS=$(THREADS) signoff-derivative || echo $(derivative) >> $(SIGNOFF_FAILED);) } \
+	    > $(SIGNOFF_LANE_DIR)/derivatives.log 2>&1; \
+	  wait $$fixes; \
+	  cat $(SIGNOFF_FIX_LOGS)
+	@if [ -s $(SYSREF_FAILED) ]; then cat $(SYSREF_FAILED) >> $(SIGNOFF_FAILED); fi
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "sign-off failed: $$(cat $(SIGNOFF_FAILED))"; exit 1; fi
 else
 signoff: signoff-grade
 	$(MAKE) lef-compare lef-compare-cases
