@@ -34,8 +34,8 @@ ifneq ($(DERIVATIVE),)
 BUILD_DESIGN   := design_sysref.json
 DESIGN         ?= $(BUILD_DESIGN)
 SIGNOFF_CONFIG := signoff/$(TOP)_$(DERIVATIVE).toml
-FUNC_SDC       := constraints/fixed/func.sdc
-FUNC_SDC_FILES := $(FUNC_SDC) constraints/fixed/reset_order.sdc constraints/func.sdc
+FUNC_SDC       := constraints/func.sdc
+FUNC_SDC_FILES := $(FUNC_SDC)
 FLOW_SETTINGS  := flow/$(DERIVATIVE)/settings.tcl
 FLOW_SHAPE     := flow/$(DERIVATIVE)/shape.tcl
 FLOW_FLOORPLAN := $(DERIVATIVE)/floorplan
@@ -47,6 +47,12 @@ VIEW_REVISION  := $(DERIVATIVE)
 FLOW_FLOORPLAN_CHECK    := scripts/check_floorplan_$(DERIVATIVE).py
 FLOW_FLOORPLAN_CASES    := tests/cases/floorplan-$(DERIVATIVE)
 FLOW_FLOORPLAN_SETTINGS := flow/settings.tcl $(FLOW_SETTINGS)
+# Laid out from the RTL with the SYSREF modes fix alone, with the reset order
+# fix then made in metal on the finished layout (eco/reset/reset.mk)
+FLOW_FIX       := eco/reset/fix_layout.tcl
+FLOW_FIX_FILES  = $(FLOW_FIX) eco/reset/rewire.tcl $(RESET_SDC_FILES)
+FLOW_FIX_SDC    = $(RESET_SDC)
+VIEW_SDC_FILES  = $(RESET_SDC_FILES)
 else ifeq ($(GRADE),)
 BUILD_DESIGN   := design.json
 DESIGN         ?= $(BUILD_DESIGN)
@@ -130,9 +136,14 @@ ifeq ($(GRADE),)
 -include eco/sysref/sysref.mk
 endif
 
-# A derivative's RTL is the patched copy of the SYSREF modes fix.
+# A derivative is synthesized from the copy with the SYSREF modes fix alone
+# and judged against the copy with every fix.
 ifneq ($(DERIVATIVE),)
 $(RTL_FILES): | $(SYSREF_SRC)/applied
+SYNTH_RTL_FILES := $(patsubst $(SYSREF_SRC)/%,$(SYSREF_MODES_SRC)/%,$(RTL_FILES))
+$(SYNTH_RTL_FILES): | $(SYSREF_MODES_SRC)/applied
+$(SYNTH_DIR)/inputs.sha $(SYNTH_NETLIST): RTL_FILES := $(SYNTH_RTL_FILES)
+$(SYNTH_DIR)/inputs.sha: | $(SYSREF_MODES_SRC)/applied
 endif
 
 # ==============================================================================
@@ -343,7 +354,8 @@ SIGNOFF_FAILED := build/signoff/failed.txt
 SIDE_THREADS ?= 4
 SIGNOFF_LANE_DIR  := build/signoff/lanes
 SIGNOFF_LANE_LOGS := $(addprefix $(SIGNOFF_LANE_DIR)/,released.log fixed.log)
-lane_as_is         = $(addprefix -o ,$(SRAM_LIB) $(SRAM_DIR)/sram_lib.sha $(SYSREF_DIR)/sources.sha $(SYSREF_SRC)/applied)
+lane_as_is         = $(addprefix -o ,$(SRAM_LIB) $(SRAM_DIR)/sram_lib.sha $(SYSREF_DIR)/sources.sha $(SYSREF_SRC)/applied \
+                       $(SYSREF_MODES_SRC)/applied)
 
 .PHONY: signoff signoff-released signoff-fixed signoff-grade signoff-derivative equiv-final
 

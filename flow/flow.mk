@@ -145,10 +145,25 @@ $(FLOW_DIR)/6_route_detail.odb: $(FLOW_DIR)/6_route_detail.sha $(FLOW_DIR)/5_rou
 	$(call flow_stage,route_detail,6_route_detail)
 
 $(FLOW_DIR)/7_finish.sha: FORCE
-	$(call stamp,flow/finish.tcl $(FLOW_SDC_FILES) $(flow_scripts),$(FLOW_THREADS))
+	$(call stamp,flow/finish.tcl $(FLOW_SDC_FILES) $(flow_scripts) $(FLOW_FIX_FILES),$(FLOW_THREADS))
 
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/7_finish.sha $(FLOW_DIR)/6_route_detail.odb
 	$(call flow_stage,finish,7_finish)
+	$(if $(FLOW_FIX),$(call flow_fix))
+
+# A build made from RTL without a later fix gets the fix in metal on its
+# finished layout (FLOW_FIX), with the constraints that the fix needs. The
+# finished database, DEF and netlist before it are kept as *_start.
+define flow_fix
+	@mv -f $(FLOW_DIR)/7_finish.odb $(FLOW_DIR)/7_finish_start.odb
+	@mv -f $(FLOW_DIR)/final.def $(FLOW_DIR)/final_start.def
+	@mv -f $(FLOW_DIR)/final.v $(FLOW_DIR)/final_start.v
+	@echo "layout: 7_fix"
+	@env FLOW_SDC=$(FLOW_FIX_SDC) FIX_START_DB=$(FLOW_DIR)/7_finish_start.odb \
+	  $(call place_and_route,$(FLOW_FIX),$(FLOW_DIR)/7_fix.log) > /dev/null 2> $(FLOW_DIR)/7_fix.stderr \
+	  || { tail -n 30 $(FLOW_DIR)/7_fix.log; cat $(FLOW_DIR)/7_fix.stderr; exit 1; }
+	@grep -E '^(fix|7_finish_fixed):' $(FLOW_DIR)/7_fix.log || true
+endef
 
 # ==============================================================================
 # GDS
@@ -315,7 +330,7 @@ define hand_off
 	@ls $(VIEW_DIR)/$(1)
 endef
 
-base_view_sdc     = $(FLOW_SDC_FILES) $(SHIFT_SDC)
+base_view_sdc     = $(or $(VIEW_SDC_FILES),$(FLOW_SDC_FILES)) $(SHIFT_SDC)
 base_view_layout  = $(addprefix $(FLOW_DIR)/,7_finish.odb final.def final.gds final.v scan_chains_final.txt)
 
 $(FLOW_DIR)/views.sha: FORCE

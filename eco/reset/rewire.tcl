@@ -85,19 +85,25 @@ if {$test_free eq {} || [reset_fix_port_of $test_free] ne {test_mode 1}} {
   error "reset fix: no inverted test_mode beside the host reset"
 }
 
-# The engine synchronizer's clear comes from a buffer of its own on rst_n.
-set engine_clear [reset_fix_net $engine_first RESETN]
-if {[reset_fix_net $engine_second RESETN] ne $engine_clear} {
-  error "reset fix: the engine synchronizer's stages have two clears"
+# The engine synchronizer's stages move from rst_n to cfg_rst_n. Where a
+# buffer of its own drives both clears, its input moves instead.
+set engine_clears {}
+foreach stage [list $engine_first $engine_second] {
+  set clear [reset_fix_net $stage RESETN]
+  if {[reset_fix_port_of $clear] ne {rst_n 0}} {
+    error "reset fix: [$stage getName] is not cleared by rst_n"
+  }
+  lappend engine_clears $clear
 }
-set clear_buffer [reset_fix_driver $engine_clear]
-if {$clear_buffer eq "NULL" || ![string match BUF* [[[$clear_buffer getInst] getMaster] getName]]
-    || [llength [$engine_clear getITerms]] != 3} {
-  error "reset fix: [$engine_clear getName] is not a buffer onto the two stages alone"
-}
-set clear_buffer [$clear_buffer getInst]
-if {[reset_fix_port_of [reset_fix_net $clear_buffer A]] ne {rst_n 0}} {
-  error "reset fix: [$clear_buffer getName] is not on rst_n"
+set clear_buffer NULL
+set engine_clear [lindex $engine_clears 0]
+if {$engine_clear eq [lindex $engine_clears 1] && [llength [$engine_clear getITerms]] == 3} {
+  set clear_buffer [reset_fix_driver $engine_clear]
+  if {$clear_buffer ne "NULL" && [string match BUF* [[[$clear_buffer getInst] getMaster] getName]]} {
+    set clear_buffer [$clear_buffer getInst]
+  } else {
+    set clear_buffer NULL
+  }
 }
 
 # ==============================================================================
@@ -138,6 +144,12 @@ move_pin [$host_nand findITerm A] $host_held
 move_pin [$host_nand findITerm B] $test_free
 move_pin [$host_nand findITerm Y] $host_reset
 move_pin [$engine_first findITerm D] $host_reset
-move_pin [$clear_buffer findITerm A] $config_clear
+if {$clear_buffer ne "NULL"} {
+  move_pin [$clear_buffer findITerm A] $config_clear
+} else {
+  foreach stage [list $engine_first $engine_second] {
+    move_pin [$stage findITerm RESETN] $config_clear
+  }
+}
 lappend used [list $host_nand logic "reset_order_host_rst_n $nand_master"]
 puts "fix: engine synchronizer cleared by [$config_clear getName], data on [$host_reset getName]"

@@ -32,8 +32,21 @@ $(SYSREF_SRC)/applied: $(SYSREF_DIR)/sources.sha
 	done
 	@touch $@
 
+# A copy with the SYSREF modes fix alone, from which a layout that gets the
+# later fixes in metal is synthesized
+SYSREF_MODES_SRC     := $(SYSREF_DIR)/src_modes
+SYSREF_MODES_PATCHES := eco/sysref/rtl.patch eco/sysref/model.patch eco/sysref/tb.patch
+
+$(SYSREF_MODES_SRC)/applied: $(SYSREF_DIR)/sources.sha
+	@rm -rf $(SYSREF_MODES_SRC) && mkdir -p $(SYSREF_MODES_SRC)
+	@cp -r $(SYSREF_COPIED) $(SYSREF_MODES_SRC)/
+	@for patch in $(SYSREF_MODES_PATCHES); do \
+	  patch -d $(SYSREF_MODES_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	@touch $@
+
 .PHONY: sysref-sources
-sysref-sources: $(SYSREF_SRC)/applied
+sysref-sources: $(SYSREF_SRC)/applied $(SYSREF_MODES_SRC)/applied
 
 # ==============================================================================
 # Patch netlist
