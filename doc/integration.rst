@@ -5,16 +5,16 @@ Andernach-TPL integration notes
 .. sectnum::
 
 Andernach-TPL is delivered as one hard block, ``andernach_tpl``, placed twice
-on the die, once for each channel. It comes in two revisions whose cells
-stand in the same places. The late revision moves the twelve lanes to the
-east half of the north edge, reroutes their wires, tightens the lane and
-slice budgets and adds one hold buffer at a slice input register. A 56 GS/s
-speed grade builds the base revision's RTL at a faster clock, with the base's
-abstract. A portrait derivative, for a second die, has the function of the
-base revision with the SYSREF modes fix in an outline long north to south,
-with an abstract of its own. This note gives what the top level must provide and what it can
-rely on in each revision. The pins and their behaviour are specified in
-Andernach-TPL interface, and the design in Andernach-TPL block
+on the die, once for each channel. It comes in two revisions whose cells stand
+in the same places. The late revision moves the twelve lanes to the east half
+of the north edge, reroutes their wires, tightens the lane and slice budgets
+and adds one hold buffer at a slice input register. A 56 GS/s speed grade
+builds the base revision's RTL at a faster clock, with the base's abstract. A
+portrait derivative, for a second die, has the function of the base revision
+with the SYSREF modes and reset order fixes in an outline long north to south,
+with an abstract of its own. This note gives what the top level must provide
+and what it can rely on in each revision. The pins and their behaviour are
+specified in Andernach-TPL interface, and the design in Andernach-TPL block
 specification.
 
 Every figure below comes from the release run of version 1.4, recorded in the

@@ -618,17 +618,50 @@ Nets routed again              156
 Cells added, moved or resized  0
 ============================== ==================================================
 
+Reset order fix
+===============
+
+The second functional fix makes the packet engine and the ``clk`` halves of
+both FIFOs follow the configuration ports into reset and out of it (section
+Resets). It is made in metal in the same run as the SYSREF modes fix, on the
+routed base and late change, once that fix has taken its spares, and on the
+portrait derivative's finished layout. Its RTL and testbench changes are
+patches in ``eco/`` that make applies after the SYSREF modes fix's.
+
+One spare NAND2 and three pins change. The table gives them.
+
+=============================== ================== ==========================================
+Pin                             Before             After
+=============================== ================== ==========================================
+Spare NAND2, inputs             tie-low            QN of ``u_rst_sync_cfg.u_second`` and
+                                                   ``test_mode`` inverted
+``u_rst_sync_cfg_main.u_first`` ``cfg_rst_n``      the NAND2 output, ``host_rst_n``
+D
+``u_rst_sync_cfg_main`` clears  ``rst_n``          ``cfg_rst_n``
+=============================== ================== ==========================================
+
+In the base and the late change a buffer of their own drives both clears,
+and its input moves. The new crossing, from the second stage of
+``u_rst_sync_cfg`` into the first of ``u_rst_sync_cfg_main``, is bounded to
+one ``clk`` period with no hold check, so that the engine follows the host
+side within three ``clk`` edges, inside one ``cfg_clk`` period. With both
+fixes the base and the late change use 98 spares and route 162 nets again.
+The release 1.4 layouts and the speed grade keep the old order.
+
 Portrait derivative
 ===================
 
 The portrait derivative, ``portrait``, serves a second die whose converter
 channels stand side by side, each in a tall slot between its converter core to
 the south and its SerDes to the north. It has the function of the base
-revision with the SYSREF modes fix. Its netlist is synthesized with the base's
-settings at 941.18 ps from the frozen RTL with the fix's RTL patch applied,
-the same patched copy that the fixed revisions are proved against. The layout
-is new from synthesis, in an outline of 1 to 1.6, long north to south, and is
-built by ``make DERIVATIVE=portrait`` in ``build/portrait``.
+revision with the SYSREF modes and reset order fixes. Its netlist is
+synthesized with the base's settings at 941.18 ps from the frozen RTL with the
+SYSREF modes fix's RTL patch applied. The layout is new from synthesis, in an
+outline of 1 to 1.6, long north to south, and is built by ``make
+DERIVATIVE=portrait`` in ``build/portrait``. The reset order fix is then made
+in metal on the finished layout (section Reset order fix), and the routed
+netlist is proved against the RTL with both patches, the copy that the fixed
+revisions are proved against.
 
 Every other figure of this specification holds for the derivative unchanged:
 the clocks, corners, OCV and uncertainty, the port budgets as shares of the
@@ -636,7 +669,7 @@ period, the insertion and skew limits, the SLVT share, the IR drop limit with
 its SRAM power, the signal and power layers, the starting utilization, full
 scan, the spare kinds and the reset length. Only the outline, pins,
 floorplan, straps, clock tree and spare grid change. The base revision, the
-late change, both fixed revisions and the speed grade stay as released.
+late change and the speed grade stay as released.
 
 Outline
 -------
@@ -816,8 +849,8 @@ its own locked limits in ``signoff/andernach_tpl_portrait.limits.toml``. The
 limits carry the base's figures and two goals on the outline: a die area of
 at most 34,800 um2 and a core height over width of 1.59 to 1.61, which the
 base's landscape core and a square core both fail. The routed netlist is
-proved equal to the patched RTL. The project's checks hold the derivative to
-the rules below.
+proved equal to the RTL with both patches. The project's checks hold the
+derivative to the rules below.
 
 =============================== ==================================================
 Check                           Rule
