@@ -48,9 +48,10 @@ FLOW_FLOORPLAN_CHECK    := scripts/check_floorplan_$(DERIVATIVE).py
 FLOW_FLOORPLAN_CASES    := tests/cases/floorplan-$(DERIVATIVE)
 FLOW_FLOORPLAN_SETTINGS := flow/settings.tcl $(FLOW_SETTINGS)
 # Laid out from the RTL with the SYSREF modes fix alone, with the reset order
-# fix then made in metal on the finished layout (eco/reset/reset.mk)
+# fix then made in metal on the finished layout. The fix's constraints serve
+# its timing report alone, so they are not among its stamp's inputs.
 FLOW_FIX       := eco/reset/fix_layout.tcl
-FLOW_FIX_FILES  = $(FLOW_FIX) eco/reset/rewire.tcl $(RESET_SDC_FILES)
+FLOW_FIX_FILES := $(FLOW_FIX) eco/reset/rewire.tcl
 FLOW_FIX_SDC    = $(RESET_SDC)
 VIEW_SDC_FILES  = $(RESET_SDC_FILES)
 else ifeq ($(GRADE),)
@@ -460,7 +461,8 @@ signoff-derivative: layout
 	$(MAKE) early
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || echo $(DERIVATIVE) >> $(DERIVATIVE_FAILED)
 	$(MAKE) equiv-final
-	$(MAKE) checks $(call final_checks,$(FLOW_DIR),$(FLOW_SIGNOFF_DIR)) CHECK_TB=$(SYSREF_SRC)/tb
+	$(MAKE) checks $(call final_checks,$(FLOW_DIR),$(FLOW_SIGNOFF_DIR)) CHECK_TB=$(SYSREF_SRC)/tb \
+	  $(if $(FLOW_FIX),SPARES_USED=$(FLOW_DIR)/used_spares.txt)
 	$(MAKE) layout-inputs
 	$(MAKE) views
 	$(MAKE) delay-cells DELAY_CELLS_NETLISTS=$(FLOW_DIR)/final.v DELAY_CELLS_DIR=$(CHECK_DIR)/delay_cells
