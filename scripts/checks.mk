@@ -348,15 +348,17 @@ base-layout-digest-cases:
 # Released builds
 # ==============================================================================
 
-# The synthesized netlists, final DEF, netlists and GDS of the builds released
-# in 1.5, which later releases rebuild, must keep their hashes.
-RELEASED_HASHES     := flow/released/release_1.5.sha256
+# The synthesized netlists, final DEF, netlists and GDS of the released
+# builds, which later releases rebuild, must keep their hashes: the base, late
+# change and grade those of 1.5, the builds with the reset order fix those of
+# 1.6.
+RELEASED_HASHES     := flow/released/release_1.5.sha256 flow/released/release_1.6.sha256
 RELEASED_HASHES_DIR := $(CHECK_DIR)/released_hashes
 
 # $(call released_hashes,LIST)
-released_hashes = entries=$$(grep -c '^[0-9a-f]' $(1)); \
+released_hashes = entries=$$(cat $(1) | grep -c '^[0-9a-f]'); \
                   if [ "$$entries" -eq 0 ]; then echo "released-hashes: no file to compare in $(1)"; false; \
-                  else grep '^[0-9a-f]' $(1) | sha256sum --check --strict - \
+                  else cat $(1) | grep '^[0-9a-f]' | sha256sum --check --strict - \
                     && echo "released-hashes: PASS $$entries files as released"; fi
 
 .PHONY: released-hashes released-hashes-cases
