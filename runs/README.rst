@@ -8,10 +8,10 @@ Each run that decided something has a record in this folder. The table lists
 every run of the base revision and of the late change. The sign-off runs are
 recorded in ``signoff_base.rst`` and ``signoff_eco.rst``, the SYSREF modes
 fix in ``sysref_1.rst``, the portrait derivative in ``portrait_1.rst`` and
-``portrait_2.rst``, and the release runs
-of both in ``release_1.rst``, ``release_2.rst``, ``release_3.rst``,
-``release_4.rst``, ``release_5.rst`` and ``release_6.rst``. Slacks are at SS in ps, hold at FF,
-and overflow is the global router's count of gcell edges over their reserve.
+``portrait_2.rst``, the reset order fix in ``reset_order_1.rst``, and the
+release runs in ``release_1.rst`` to ``release_7.rst``. Slacks are at SS in ps,
+hold at FF, and overflow is the global router's count of gcell edges over
+their reserve.
 
 Run table
 =========
@@ -80,6 +80,10 @@ por-f6x4    placement, por.  +79.2   0      -6.7   0        -     10,783     ``p
 por-s1      GDS, portrait    +88.4   0      +10.0  1        0     10,930     ``portrait_2.rst``
 por-s2      GDS, portrait    +88.4   0      +10.0  1        0     10,930     ``portrait_2.rst``
 por-s3      GDS, portrait    +88.4   0      +10.0  1        0     10,930     ``portrait_2.rst``
+reset-f1    GDS, both fixed  +49.7   0      +9.2   -        0     10,867     ``reset_order_1.rst``
+reset-p1    GDS, portrait    +84.8   0      +10.9  -        0     11,007     ``reset_order_1.rst``
+reset-p2    GDS, portrait    +88.4   0      +10.0  1        0     10,930     ``reset_order_1.rst``
+release-7   GDS, fixed, por.  +49.7   0      +9.2   -        0     10,867     ``release_7.rst``
 =========== ================ ======= ====== ====== ======== ===== ========== ====================
 
 A dash means that the run stopped on another fault before that figure was
@@ -95,4 +99,8 @@ flow's own timing on extracted wires. The por rows are the portrait
 derivative: its two SRAM fields at placement, and its two sign-off runs on
 one layout, the first at the release bars, which failed on ``record`` alone,
 and the second with ``--record``; por-s3 is the derivative's whole part of
-``make signoff`` at the release bars, which passed.
+``make signoff`` at the release bars, which passed. The reset rows are the
+reset order fix's sign-off runs with ``--record``: reset-f1 the fixed base
+and late change (the worse of the two), reset-p1 the derivative synthesized
+with the fix, which missed two of the project's checks, and reset-p2 the
+derivative with the fix in metal.
