@@ -132,8 +132,8 @@ include scripts/checks.mk
 ifeq ($(GRADE)$(DERIVATIVE),)
 -include eco/eco.mk
 endif
-ifeq ($(GRADE),)
 -include eco/reset/reset.mk
+ifeq ($(GRADE),)
 -include eco/sysref/sysref.mk
 endif
 

@@ -7,8 +7,41 @@
 # The fix changes the RTL and the testbench as patches, applied after the
 # SYSREF modes fix's to the same copies (eco/sysref/sysref.mk), so every
 # build from the patched sources carries both fixes: the fixed base and late
-# change in metal, the portrait derivative from synthesis.
-RESET_PATCHES := eco/reset/rtl.patch eco/reset/tb.patch
+# change, and the portrait derivative, each in metal on its finished layout.
+# mend.patch follows rtl.patch: the packet engine's reset synchronizer has no
+# clear, so that the engine's reset and all that the engine drives change on
+# clk edges alone. The testbench's tests apply to both copies; the line that
+# names them in the bench's dispatch differs between the copies.
+RESET_RTL_PATCHES := eco/reset/rtl.patch eco/reset/mend.patch
+RESET_PATCHES     := $(RESET_RTL_PATCHES) eco/reset/tb.patch eco/reset/tb_sysref.patch
+
+# ==============================================================================
+# Speed grade's sources
+# ==============================================================================
+
+# The 56 GS/s grade has the frozen RTL and takes the reset order fix alone, in
+# metal on its finished layout. Its copy of the RTL and testbench carries the
+# fix's patches alone, and is the reference of its sign-off.
+RESET_DIR           := build/reset
+RESET_SRC           := $(RESET_DIR)/src
+RESET_GRADE_PATCHES := $(RESET_RTL_PATCHES) eco/reset/tb.patch eco/reset/tb_frozen.patch
+RESET_COPIED        := rtl tb
+
+$(shell mkdir -p $(RESET_DIR))
+
+$(RESET_DIR)/sources.sha: FORCE
+	$(call stamp,$(RESET_GRADE_PATCHES) $(shell find $(RESET_COPIED) -type f | sort),sources)
+
+$(RESET_SRC)/applied: $(RESET_DIR)/sources.sha
+	@rm -rf $(RESET_SRC) && mkdir -p $(RESET_SRC)
+	@cp -r $(RESET_COPIED) $(RESET_SRC)/
+	@for patch in $(RESET_GRADE_PATCHES); do \
+	  patch -d $(RESET_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	@touch $@
+
+.PHONY: reset-sources
+reset-sources: $(RESET_SRC)/applied
 
 # The fixed layouts' constraints add the crossing of the host side's reset
 # into the packet engine's synchronizer.
