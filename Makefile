@@ -51,7 +51,7 @@ FLOW_FLOORPLAN_SETTINGS := flow/settings.tcl $(FLOW_SETTINGS)
 # fix then made in metal on the finished layout. The fix's constraints serve
 # its timing report alone, so they are not among its stamp's inputs.
 FLOW_FIX       := eco/reset/fix_layout.tcl
-FLOW_FIX_FILES := $(FLOW_FIX) eco/reset/rewire.tcl
+FLOW_FIX_FILES := $(FLOW_FIX) eco/reset/rewire.tcl eco/reset/mend.tcl
 FLOW_FIX_SDC    = $(RESET_SDC)
 VIEW_SDC_FILES  = $(RESET_SDC_FILES)
 else ifeq ($(GRADE),)
@@ -72,6 +72,12 @@ FLOW_PICTURE   := runs/$(TOP)_$(GRADE)_placed.png
 FLOW_ROUTED_PICTURE := runs/$(TOP)_$(GRADE)_routed.png
 FLOW_SIGNOFF_DIR := build/signoff/$(TOP)_$(GRADE)
 VIEW_REVISION  := $(GRADE)
+# Laid out from the frozen RTL, with the reset order fix then made in metal on
+# the finished layout, as in the derivative
+FLOW_FIX       := eco/reset/fix_layout.tcl
+FLOW_FIX_FILES := $(FLOW_FIX) eco/reset/rewire.tcl eco/reset/mend.tcl
+FLOW_FIX_SDC    = constraints/$(GRADE)/fixed.sdc
+VIEW_SDC_FILES  = $(FLOW_FIX_SDC) $(RESET_SDC_FILES)
 endif
 
 SIGNOFF  := signoff
@@ -138,7 +144,17 @@ ifeq ($(GRADE),)
 endif
 
 # A derivative is synthesized from the copy with the SYSREF modes fix alone
-# and judged against the copy with every fix.
+# and judged against the copy with every fix. A speed grade is synthesized
+# from the frozen RTL and judged against the copy with the reset order fix,
+# whose netlist for sign-off is synthesized into a folder of its own.
+ifneq ($(GRADE),)
+$(RTL_FILES): | $(RESET_SRC)/applied
+ifeq ($(abspath $(SYNTH_DIR)),$(abspath $(BUILD)/synth))
+SYNTH_RTL_FILES := $(patsubst $(RESET_SRC)/%,%,$(RTL_FILES))
+$(SYNTH_DIR)/inputs.sha $(SYNTH_NETLIST): RTL_FILES := $(SYNTH_RTL_FILES)
+endif
+endif
+
 ifneq ($(DERIVATIVE),)
 $(RTL_FILES): | $(SYSREF_SRC)/applied
 SYNTH_RTL_FILES := $(patsubst $(SYSREF_SRC)/%,$(SYSREF_MODES_SRC)/%,$(RTL_FILES))
@@ -430,19 +446,32 @@ signoff: signoff-grade
 	$(MAKE) lef-compare lef-compare-cases
 endif
 
-# A speed grade from its netlist to GDS, its early check on the placed
-# design, its whole sign-off run, the proof of its final netlist against the
-# RTL, the project's checks and its views, whose abstract must equal the
-# base's. The base views must be there.
+# A speed grade's RTL with the reset order fix, synthesized with the grade's
+# settings as the reference of its sign-off
+GRADE_FIXED_SYNTH_DIR = $(BUILD)/synth_fixed
+
+.PHONY: grade-fixed-synth
+grade-fixed-synth:
+	@test -n "$(GRADE)" || { echo "grade-fixed-synth needs GRADE"; exit 1; }
+	$(MAKE) synth SYNTH_DIR=$(GRADE_FIXED_SYNTH_DIR) FUNC_SDC=$(FLOW_FIX_SDC) FUNC_SDC_FILES='$(VIEW_SDC_FILES)'
+
+# A speed grade from its netlist to GDS, the reset order check on its fixed
+# RTL, its early check on the placed design, its whole sign-off run, the proof
+# of its final netlist against the fixed RTL, the project's checks with the
+# fixed testbench and its views, whose abstract must equal the base's. The
+# base views must be there.
 GRADE_FAILED := $(BUILD)/signoff_failed.txt
 
 signoff-grade: layout
 	@test -n "$(GRADE)" || { echo "signoff-grade needs GRADE"; exit 1; }
 	@rm -f $(GRADE_FAILED)
+	$(MAKE) grade-fixed-synth
+	$(MAKE) reset-order || echo reset-order >> $(GRADE_FAILED)
 	$(MAKE) early
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || echo $(GRADE) >> $(GRADE_FAILED)
 	$(MAKE) equiv-final
-	$(MAKE) checks $(call final_checks,$(FLOW_DIR),$(FLOW_SIGNOFF_DIR))
+	$(MAKE) checks $(call final_checks,$(FLOW_DIR),$(FLOW_SIGNOFF_DIR)) CHECK_TB=$(RESET_SRC)/tb \
+	  SPARES_USED=$(FLOW_DIR)/used_spares.txt
 	$(MAKE) layout-inputs layout-inputs-cases
 	$(MAKE) views
 	$(MAKE) delay-cells DELAY_CELLS_NETLISTS=$(FLOW_DIR)/final.v

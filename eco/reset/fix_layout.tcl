@@ -3,8 +3,9 @@
 # Reset order fix in metal on a finished layout
 # ==============================================================================
 
-# For a layout made from the RTL without the fix (the portrait derivative),
-# with the same rewiring as the fixed revisions (rewire.tcl).
+# For a layout made from an RTL without the fix (the portrait derivative and
+# the 56 GS/s grade), with the same rewiring as the fixed revisions
+# (rewire.tcl, then mend.tcl).
 source [file join [file dirname [info script]] .. .. flow common.tcl]
 
 set stage_start [clock milliseconds]
@@ -92,6 +93,7 @@ proc move_pin {iterm net} {
 
 set used {}
 source [file join [file dirname [info script]] rewire.tcl]
+source [file join [file dirname [info script]] mend.tcl]
 
 foreach object [dict keys $held] {
   $object setDoNotTouch 1

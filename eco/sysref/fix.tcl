@@ -862,8 +862,9 @@ foreach gate_name [dict keys $opened] {
   lappend used [list $gate open [$high getName]]
 }
 
-# Reset order fix
+# Reset order fix and its mend
 source [file join [file dirname [info script]] .. reset rewire.tcl]
+source [file join [file dirname [info script]] .. reset mend.tcl]
 
 foreach object [dict keys $held] {
   $object setDoNotTouch 1

@@ -83,7 +83,7 @@ sysref_start_db   = $(if $(filter base,$(1)),$(FLOW_DIR)/7_finish.odb,$(ECO_DIR)
 sysref_start_def  = $(if $(filter base,$(1)),$(FLOW_DIR)/final.def,$(ECO_DIR)/final.def)
 sysref_sdc        = $(if $(filter base,$(1)),$(RESET_SDC),$(RESET_ECO_SDC))
 sysref_sdc_files  = $(call sysref_sdc,$(1)) $(RESET_SDC_FILES) $(if $(filter base,$(1)),,$(ECO_SDC))
-sysref_scripts    = eco/sysref/fix.tcl eco/sysref/taps.tcl eco/reset/rewire.tcl flow/common.tcl flow/settings.tcl
+sysref_scripts    = eco/sysref/fix.tcl eco/sysref/taps.tcl eco/reset/rewire.tcl eco/reset/mend.tcl flow/common.tcl flow/settings.tcl
 
 # $(call sysref_fix,REVISION)
 define sysref_fix
