@@ -295,6 +295,7 @@ CI_SYSREF_BENCH_THREADS ?= 7
 .PHONY: ci ci-base ci-derivatives ci-derivative
 ci:
 	$(MAKE) model-test sysref-model-test sram-lib-cases mutant-proofs reset-order reset-order-cases
+	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) reset-order reset-order-cases &&) true
 	$(MAKE) -j 2 --output-sync=target bench sysref-bench SYSREF_BENCH_THREADS=$(CI_SYSREF_BENCH_THREADS)
 	$(MAKE) -j 2 --output-sync=target ci-base ci-derivatives
 
@@ -381,7 +382,7 @@ signoff: signoff-derivative
 else ifeq ($(GRADE),)
 signoff: layout
 	@mkdir -p $(dir $(SIGNOFF_FAILED)) $(SIGNOFF_LANE_DIR) && rm -f $(SIGNOFF_FAILED) $(SYSREF_FAILED) $(SIGNOFF_LANE_LOGS)
-	$(MAKE) eco sysref-synth $(sysref_layouts)
+	$(MAKE) eco sysref-synth $(sysref_layouts) reset-sources
 	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) layout &&) true
 	$(foreach derivative,$(DERIVATIVES),$(MAKE) DERIVATIVE=$(derivative) layout &&) true
 	@echo "signoff: lanes side by side, logs in $(SIGNOFF_LANE_LOGS)"
@@ -416,17 +417,18 @@ signoff-fixed:
 	$(foreach grade,$(GRADES),$(MAKE) $(lane_as_is) GRADE=$(grade) THREADS=$(SIDE_THREADS) \
 	  SYNTH_THREADS=$(THREADS) FLOW_THREADS=$(THREADS) signoff-grade || echo $(grade) >> $(SIGNOFF_FAILED);)
 
-# The builds that carry the reset order fix alone, in two lanes: both fixed
-# revisions with their views at THREADS, and the derivative at SIDE_THREADS
-# with its synthesis and layout thread counts kept at THREADS. The other
-# builds are laid out again and held to their release's hashes. Their views
+# The builds that carry the reset order fix, in two lanes: both fixed
+# revisions with their views at THREADS, and the derivative and the speed
+# grade at SIDE_THREADS with their synthesis and layout thread counts kept at
+# THREADS. The base and the late change are laid out again and held to their
+# release's hashes, and the grade's layout before its fix as well. Their views
 # are not built, so the fixed abstracts are not compared with theirs here.
 SIGNOFF_FIX_LOGS := $(addprefix $(SIGNOFF_LANE_DIR)/,fixes.log derivatives.log)
 
 .PHONY: signoff-fixed-builds
 signoff-fixed-builds: layout
 	@mkdir -p $(dir $(SIGNOFF_FAILED)) $(SIGNOFF_LANE_DIR) && rm -f $(SIGNOFF_FAILED) $(SYSREF_FAILED) $(SIGNOFF_FIX_LOGS)
-	$(MAKE) eco sysref-synth $(sysref_layouts)
+	$(MAKE) eco sysref-synth $(sysref_layouts) reset-sources
 	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) layout &&) true
 	$(foreach derivative,$(DERIVATIVES),$(MAKE) DERIVATIVE=$(derivative) layout &&) true
 	$(MAKE) released-hashes || echo released-hashes >> $(SIGNOFF_FAILED)
@@ -435,7 +437,9 @@ signoff-fixed-builds: layout
 	   $(MAKE) sysref-signoff-runs || echo fixed >> $(SIGNOFF_FAILED); \
 	   $(MAKE) sysref-views || echo sysref-views >> $(SIGNOFF_FAILED); } > $(SIGNOFF_LANE_DIR)/fixes.log 2>&1 & fixes=$$!; \
 	  { $(foreach derivative,$(DERIVATIVES),$(MAKE) $(lane_as_is) DERIVATIVE=$(derivative) THREADS=$(SIDE_THREADS) \
-	      SYNTH_THREADS=$(THREADS) FLOW_THREADS=$(THREADS) signoff-derivative || echo $(derivative) >> $(SIGNOFF_FAILED);) } \
+	      SYNTH_THREADS=$(THREADS) FLOW_THREADS=$(THREADS) signoff-derivative || echo $(derivative) >> $(SIGNOFF_FAILED);) \
+	    $(foreach grade,$(GRADES),$(MAKE) $(lane_as_is) GRADE=$(grade) THREADS=$(SIDE_THREADS) \
+	      SYNTH_THREADS=$(THREADS) FLOW_THREADS=$(THREADS) signoff-grade || echo $(grade) >> $(SIGNOFF_FAILED);) } \
 	    > $(SIGNOFF_LANE_DIR)/derivatives.log 2>&1; \
 	  wait $$fixes; \
 	  cat $(SIGNOFF_FIX_LOGS)
