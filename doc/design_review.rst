@@ -32,7 +32,10 @@ No. Failing case                                          Severity Fix          
     made a Gray pointer jump.                                      synchronizer, and the packet engine's            sign-off crossings
                                                                    synchronizer fed from it, so the engine and the
                                                                    ``clk`` FIFO halves enter reset after the ports
-                                                                   close and leave it before they open
+                                                                   close and leave it before they open. That
+                                                                   synchronizer has no clear, so all that the
+                                                                   engine drives into the register file changes
+                                                                   on ``clk`` edges alone
 6   At 16 slices the block delivers 32 samples per cycle  medium   Throughput is 2 x ``NUM_SLICES``, and the count  ``workload``
     against a limit of 48.                                         is fixed at 24 before RTL freeze
 7   Clock gates close before their registers load the     medium   Gate enable is current OR next active OR reset,  ``factor``

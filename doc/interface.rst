@@ -220,14 +220,14 @@ of each case in which an edge and a change of the setting meet.
 |                                          | captured low and then high.                    |
 +------------------------------------------+------------------------------------------------+
 | ``cfg_rst_n`` alone before the set's     | The set is applied whole at its frame start,   |
-| frame start and more than 4 ``clk``      | MODE and arming included. Its response is      |
+| frame start and 4 or more ``clk``        | MODE and arming included. Its response is      |
 | cycles after the last payload word of a  | lost.                                          |
 | write of ``SYSREF_CTRL`` was transferred |                                                |
 | with the packet engine idle              |                                                |
 +------------------------------------------+------------------------------------------------+
 | ``cfg_rst_n`` alone before the last      | Before that word, nothing of the write takes   |
-| payload word of that write, or within 4  | effect, and MODE and the arming are unchanged. |
-| ``clk`` cycles after it, or while an     | Otherwise the set is applied whole as above,   |
+| payload word of that write, or less than | effect, and MODE and the arming are unchanged. |
+| 4 ``clk`` cycles after it, or while an   | Otherwise the set is applied whole as above,   |
 | earlier response is not yet taken        | or nothing of the write takes effect.          |
 +------------------------------------------+------------------------------------------------+
 | ``rst_n``                                | MODE 0 and disarmed. A set waiting for its     |
@@ -378,11 +378,13 @@ portrait derivative carries them as ordinary logic and behaves exactly as
 those fixed revisions, with the same register map, latencies and resets. In
 the release 1.4 layouts and in the 56 GS/s speed grade, address 0x0005 is
 unmapped, ``STATUS`` bit 2 reads 0 and every captured rising edge of
-``sysref`` restarts the frames, as with MODE 0. There the packet engine and
-the ``clk`` halves of both FIFOs follow the reset pins rather than the
-``cfg_clk`` side. ``rst_n`` resets them at once, so a word that ``cfg_in``
-takes on the first two ``cfg_clk`` edges after it falls (section 5) enters a
-FIFO whose read side is already in reset, and is lost as in the other builds.
+``sysref`` restarts the frames, as with MODE 0. In the release 1.4 layouts
+the packet engine and the ``clk`` halves of both FIFOs follow the reset pins
+rather than the ``cfg_clk`` side. ``rst_n`` resets them at once, so a word
+that ``cfg_in`` takes on the first two ``cfg_clk`` edges after it falls
+(section 5) enters a FIFO whose read side is already in reset, and is lost as
+in the other builds. The speed grade has the reset order of section 5 from
+release 1.7 on.
 
 Resets
 ======
@@ -419,22 +421,24 @@ next one by bit 31. The packet engine and the ``clk`` halves of both FIFOs
 enter reset 2 to 3 ``clk`` edges after the ports have closed, so no word moves
 on either port while they are in reset.
 
-A reset of ``cfg_rst_n`` drops ``cfg_in_ready`` and ``cfg_out_valid`` at once
-and resets the packet engine with them. After either reset neither port rises
-again until both reset pins are high and the ``cfg_clk`` side has left reset.
-The packet engine leaves reset 2 to 3 ``clk`` edges after the ``cfg_clk``
-side, before the first ``cfg_clk`` edge at which a port can move a word, and
-the first word offered after that is taken normally.
+A reset of ``cfg_rst_n`` drops ``cfg_in_ready`` and ``cfg_out_valid`` at once.
+The packet engine and the ``clk`` halves of both FIFOs follow 2 to 3 ``clk``
+edges later, as on ``rst_n``, so that they change only on ``clk`` edges and the
+configuration registers take every write whole or not at all. After either
+reset neither port rises again until both reset pins are high and the
+``cfg_clk`` side has left reset. The packet engine leaves reset 2 to 3 ``clk``
+edges after the ``cfg_clk`` side, before the first ``cfg_clk`` edge at which a
+port can move a word, and the first word offered after that is taken normally.
 
 A reset drops any partial request and any response not yet sent. The first
 response after a reset has ``LOST`` set. A reset of ``cfg_rst_n`` alone does
-not disturb the lanes. A write whose last payload word was transferred more
-than 4 ``clk`` cycles before ``cfg_rst_n`` falls, with the packet engine idle
-(every earlier response taken), is applied whole. Within those 4 cycles the
-write is applied whole or not at all. A table set whose apply has been
-requested is completed, but its response is lost, and no word is taken until
-it has reached the lane pins. The power-up reset counts as a reset, so the
-first response ever sent has ``LOST`` set.
+not disturb the lanes. A write whose last payload word was transferred 4 or
+more ``clk`` cycles before ``cfg_rst_n`` falls, with the packet engine idle
+(every earlier response taken), is applied whole. A write whose last word was
+transferred later is applied whole or not at all. A table set whose apply has
+been requested is completed, but its response is lost, and no word is taken
+until it has reached the lane pins. The power-up reset counts as a reset, so
+the first response ever sent has ``LOST`` set.
 
 Test mode
 =========

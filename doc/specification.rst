@@ -180,9 +180,10 @@ Resets
 
 Full scan uses the kit's scan flops, which have no reset pin. Every register
 therefore has a synchronous reset behind one of three reset synchronizers
-(``tpl_reset_sync``). These use the kit's asynchronous reset flop, assert at
-once, release after two edges, and are the only registers off the scan chains.
-In test mode their outputs are held released.
+(``tpl_reset_sync``). These use the kit's asynchronous reset flop, release
+after two edges, and are the only registers off the scan chains. The first
+two also assert at once on their clear. In test mode their outputs are held
+released.
 
 =========================== =========== ================== =====================
 Synchronizer                Clock       Asserted at once   Asserted through two
@@ -190,7 +191,7 @@ Synchronizer                Clock       Asserted at once   Asserted through two
 =========================== =========== ================== =====================
 ``u_rst_sync_main``         ``clk``     ``rst_n``
 ``u_rst_sync_cfg``          ``cfg_clk`` ``cfg_rst_n``      ``rst_n``
-``u_rst_sync_cfg_main``     ``clk``     ``cfg_rst_n``      ``u_rst_sync_cfg``
+``u_rst_sync_cfg_main``     ``clk``                        ``u_rst_sync_cfg``
 =========================== =========== ================== =====================
 
 The first drives the datapath and the register file. The other two drive the
@@ -203,15 +204,46 @@ when ``cfg_rst_n`` resets the host as well.
 
 ``u_rst_sync_cfg_main`` takes the output of ``u_rst_sync_cfg`` as its data, so
 the ``clk`` side of the configuration logic follows the ports into reset and
-out of it, 2 to 3 ``clk`` edges later. On ``rst_n`` alone the packet engine
-still runs while the ports close, and the ``cfg_clk`` halves reset their
-pointers one ``cfg_clk`` edge after that, when the ``clk`` halves are already
-in reset, so neither side of a FIFO sees the other's pointer jump. On release
+out of it, 2 to 3 ``clk`` edges later, on either reset pin. On ``rst_n`` alone
+the packet engine still runs while the ports close, and the ``cfg_clk`` halves
+reset their pointers one ``cfg_clk`` edge after that, when the ``clk`` halves
+are already in reset, so neither side of a FIFO sees the other's pointer jump.
+On ``cfg_rst_n`` alone the ``cfg_clk`` halves may reset their pointers on the
+first ``cfg_clk`` edge after the fall, before the ``clk`` halves. The jump
+then reaches the command FIFO's read side through its two flops and
+``read_valid``, one edge after ``engine_rst_n`` has fallen, or on the same
+edge when the pointer's path is faster than that of ``host_rst_n`` by a whole
+``clk`` period, so the packet engine stores nothing from it. Only that case
+together with a late resolution in ``u_rst_sync_cfg_main`` would let one stale
+word in. On release
 the ``clk`` side leaves reset within three ``clk`` periods (2.82 ns) of the
 ``cfg_clk`` side, before the next ``cfg_clk`` edge, and ``cfg_in_ready`` rises
 only after that edge. No port therefore moves a word while the logic behind it
-is in reset. ``cfg_rst_n`` clears both configuration synchronizers at once.
-The layouts without the SYSREF modes fix and the speed grade are built from
+is in reset.
+
+``u_rst_sync_cfg_main`` has its clear tied high, so that ``engine_rst_n``
+changes on ``clk`` edges alone, and with it every signal that the packet
+engine drives into the register file and the frame timer. The register
+file's store, commit and reload enables are built from ``engine_rst_n`` and
+load registers that ``cfg_rst_n`` does not clear. A fall of ``engine_rst_n``
+between ``clk`` edges would reach those several hundred flops at different
+times inside their setup window, and part of a write could then be applied.
+
+A write is therefore applied whole or not at all when ``cfg_rst_n`` falls
+alone, and whole when its last payload word was transferred 4 or more
+``clk`` periods ``P`` before the fall, with the packet engine idle. The
+word's Gray pointer reaches the ``clk`` synchronizer within ``P`` (its
+bound), so the first edge that samples it comes at most ``2P`` after the
+transfer, or ``3P`` when that synchronizer resolves one edge late. The
+store follows three edges later, at most ``6P`` after the transfer. On the
+reset side the first stage of ``u_rst_sync_cfg_main`` samples
+``host_rst_n`` low no earlier than the first edge after the fall, so
+``engine_rst_n`` blocks a store no earlier than the third edge, more than
+``2P`` after the fall. A transfer ``4P`` before the fall is stored at most
+``2P`` after it, before that edge. A late resolution in
+``u_rst_sync_cfg_main`` only delays the reset.
+
+The release 1.4 and 1.5 layouts of the base and the late change are built from
 the frozen RTL, in which ``u_rst_sync_cfg_main`` is cleared by ``rst_n`` and
 takes ``cfg_rst_n`` as its data. There ``rst_n`` resets the packet engine at
 once, while the ports stay open for up to two more ``cfg_clk`` edges.
@@ -527,8 +559,10 @@ minimum reset length is set by the configuration side, so it stays 16
 75. The grade's testbench runs every test at its own clock ratio.
 
 The grade is synthesized from the same RTL with the base's settings at its
-own clock, at which the reconcile stage's 14-bit sums meet the period, and
-its routed netlist is proved equal to the frozen RTL.
+own clock, at which the reconcile stage's 14-bit sums meet the period. The
+reset order fix is then made in metal on its finished layout (section Reset
+order fix), and its routed netlist is proved equal to the frozen RTL with
+that fix's patches.
 
 SYSREF modes fix
 ================
@@ -540,7 +574,7 @@ sends SYSREF as a periodic or gapped train renumbers the frames at every pulse.
 The fix is made in metal alone, from the spare cells, on the routed layouts of
 the base revision and the late change. Every cell, its place and the fill stay
 as released, and only metal and via shapes change. The speed grade keeps
-release 1.4's function.
+release 1.4's SYSREF function.
 
 Change
 ------
@@ -622,11 +656,13 @@ Reset order fix
 ===============
 
 The second functional fix makes the packet engine and the ``clk`` halves of
-both FIFOs follow the configuration ports into reset and out of it (section
-Resets). It is made in metal in the same run as the SYSREF modes fix, on the
-routed base and late change, once that fix has taken its spares, and on the
-portrait derivative's finished layout. Its RTL and testbench changes are
-patches in ``eco/`` that make applies after the SYSREF modes fix's.
+both FIFOs follow the configuration ports into reset and out of it, through
+``u_rst_sync_cfg`` alone (section Resets). It is made in metal in the same run
+as the SYSREF modes fix, on the routed base and late change, once that fix has
+taken its spares, and on the finished layouts of the portrait derivative and
+the speed grade. Its RTL and testbench changes are patches in ``eco/``: on the
+frozen RTL for the speed grade, and after the SYSREF modes fix's for the
+others.
 
 One spare NAND2 and three pins change. The table gives them.
 
@@ -637,16 +673,27 @@ Spare NAND2, inputs             tie-low            QN of ``u_rst_sync_cfg.u_seco
                                                    ``test_mode`` inverted
 ``u_rst_sync_cfg_main.u_first`` ``cfg_rst_n``      the NAND2 output, ``host_rst_n``
 D
-``u_rst_sync_cfg_main`` clears  ``rst_n``          ``cfg_rst_n``
+``u_rst_sync_cfg_main`` clears  ``rst_n``          the tie-high net on the first stage's
+                                                   ``SETN``
 =============================== ================== ==========================================
 
-In the base and the late change a buffer of their own drives both clears,
-and its input moves. The new crossing, from the second stage of
-``u_rst_sync_cfg`` into the first of ``u_rst_sync_cfg_main``, is bounded to
-one ``clk`` period with no hold check, so that the engine follows the host
-side within three ``clk`` edges, inside one ``cfg_clk`` period. With both
-fixes the base and the late change use 98 spares and route 162 nets again.
-The release 1.4 layouts and the speed grade keep the old order.
+Where a buffer of its own drives both clears, its input moves. The new
+crossing, from the second stage of ``u_rst_sync_cfg`` into the first of
+``u_rst_sync_cfg_main``, is bounded to one ``clk`` period with no hold check,
+so that the engine follows the host side within three ``clk`` edges, inside
+one ``cfg_clk`` period. The table below gives the change in each build.
+
+=================== ================ ============= ===============================
+Build               Spares used      Nets routed   Cells added, moved or resized
+                                     again
+=================== ================ ============= ===============================
+Base, late change   98 (both fixes)  163           0
+Portrait            1                8             0
+Speed grade         1                7             0
+=================== ================ ============= ===============================
+
+The release 1.4 and 1.5 layouts of the base and the late change keep the old
+order.
 
 Portrait derivative
 ===================
@@ -668,8 +715,9 @@ the clocks, corners, OCV and uncertainty, the port budgets as shares of the
 period, the insertion and skew limits, the SLVT share, the IR drop limit with
 its SRAM power, the signal and power layers, the starting utilization, full
 scan, the spare kinds and the reset length. Only the outline, pins,
-floorplan, straps, clock tree and spare grid change. The base revision, the
-late change and the speed grade stay as released.
+floorplan, straps, clock tree and spare grid change. The base revision and
+the late change stay as released, and the speed grade's layout up to its
+reset order fix.
 
 Outline
 -------
@@ -876,5 +924,6 @@ of release 1.5. The shared later stages read the derivative's shape only when
 make names the derivative, so the released builds run them unchanged. The
 continuous integration holds a digest of the base's floorplan and placement
 (macros, pins, taps, spares, straps and cell places) to the one written from
-release 1.5's build, and the release run compares the netlists, DEF and GDS of
-the base, the late change and the speed grade with release 1.5's by hash.
+release 1.5's build. The release run compares the netlists, DEF and GDS of
+the base and the late change, and the speed grade's netlist and its finished
+DEF and netlist before the reset order fix, with release 1.5's by hash.
