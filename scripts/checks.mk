@@ -349,10 +349,12 @@ base-layout-digest-cases:
 # ==============================================================================
 
 # The synthesized netlists, final DEF, netlists and GDS of the released
-# builds, which later releases rebuild, must keep their hashes: the base, late
-# change and grade those of 1.5, the builds with the reset order fix those of
-# 1.6.
-RELEASED_HASHES     := flow/released/release_1.5.sha256 flow/released/release_1.6.sha256
+# builds, which later releases rebuild, must keep their hashes: the base, the
+# late change and the grade before its fix those of 1.5, the derivative's
+# netlist that of 1.6, and the builds with the mended reset order fix those
+# of 1.7.
+RELEASED_HASHES     := flow/released/release_1.5.sha256 flow/released/release_1.6.sha256 \
+                       flow/released/release_1.7.sha256
 RELEASED_HASHES_DIR := $(CHECK_DIR)/released_hashes
 
 # $(call released_hashes,LIST)
