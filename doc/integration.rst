@@ -409,18 +409,18 @@ answered UNMAPPED without the fix and OK with it. A host that never writes
 
 The clock tree is unchanged. The fix opens one spare clock gate, whose eight
 flops join ``clk``'s sinks, and the clock-tree check judges them with the
-rest. The figures below come from the release run of version 1.5 (run
-record "Release 1.5"): its sign-off runs ``andernach_tpl-base_sysref`` and
-``andernach_tpl-eco_sysref`` against the unfixed revisions of the same run,
-which are release 1.4's layouts. They equal the figures of the run record
-"SYSREF fix 1".
+rest. The fixed revisions also carry the reset order fix. The figures below
+come from the sign-off runs ``andernach_tpl-base_sysref`` and
+``andernach_tpl-eco_sysref`` in the release run of version 1.7 (run record
+"Release 1.7") and, for the unfixed revisions, from the release run of
+version 1.5 (run record "Release 1.5").
 
 =================== =============== =============== ================ ================
 Figure              Base            Base, fixed     Late             Late, fixed
 =================== =============== =============== ================ ================
-Setup at SS         +74.4 ps        +49.8 ps        +74.4 ps         +50.0 ps
-Hold at FF          +9.3 ps         +9.3 ps         +9.3 ps          +9.3 ps
-Power at TT         86.745 mW       86.807 mW       88.317 mW        88.378 mW
+Setup at SS         +74.4 ps        +49.8 ps        +74.4 ps         +49.8 ps
+Hold at FF          +9.3 ps         +9.3 ps         +9.3 ps          +9.2 ps
+Power at TT         86.745 mW       86.808 mW       88.317 mW        88.380 mW
 Static IR, VDD      1.32%           1.32%           1.47%            1.47%
 Static IR, VSS      1.00%           1.00%           1.09%            1.09%
 =================== =============== =============== ================ ================
@@ -438,9 +438,13 @@ The 56 GS/s grade, ``grade56``, runs ``clk`` at 857.14 ps. Its views in
 pin's name, direction, layer and rectangle (``make GRADE=grade56
 lef-compare``: 1,380 pins and 1,424 pin rectangles, no difference), so either
 places in the same spot with the same top-level routing. The late change
-exists only for the base clock. The figures below come from the grade's
-sign-off run ``andernach_tpl_grade56`` in the release run of version 1.4,
-against the base's of the same run.
+exists only for the base clock. From release 1.7 the grade has the reset order
+of the fixed revisions (Andernach-TPL interface, section 5), made in metal on
+its finished layout, so its pins and clock tree stay as before. The figures
+below come from the grade's sign-off run ``andernach_tpl_grade56`` in the
+release run of version 1.4, against the base's of the same run. The grade's
+run in the release run of version 1.7 gave the same setup and hold slack,
+power within 0.1 uW and the same IR drop.
 
 The top level balances ``clk`` to the grade's own insertion delay, which is
 within 3 ps of the base's.

@@ -8,8 +8,9 @@ Each run that decided something has a record in this folder. The table lists
 every run of the base revision and of the late change. The sign-off runs are
 recorded in ``signoff_base.rst`` and ``signoff_eco.rst``, the SYSREF modes
 fix in ``sysref_1.rst``, the portrait derivative in ``portrait_1.rst`` and
-``portrait_2.rst``, the reset order fix in ``reset_order_1.rst``, and the
-release runs in ``release_1.rst`` to ``release_7.rst``. Slacks are at SS in ps,
+``portrait_2.rst``, the reset order fix in ``reset_order_1.rst`` and its mend
+in ``reset_order_2.rst``, and the release runs in ``release_1.rst`` to
+``release_8.rst``. Slacks are at SS in ps,
 hold at FF, and overflow is the global router's count of gcell edges over
 their reserve.
 
@@ -84,6 +85,9 @@ reset-f1    GDS, both fixed  +49.7   0      +9.2   -        0     10,867     ``r
 reset-p1    GDS, portrait    +84.8   0      +10.9  -        0     11,007     ``reset_order_1.rst``
 reset-p2    GDS, portrait    +88.4   0      +10.0  1        0     10,930     ``reset_order_1.rst``
 release-7   GDS, fixed, por.  +49.7   0      +9.2   -        0     10,867     ``release_7.rst``
+mend-g1     GDS, grade       +65.2   0      +5.3   -        0     10,814     ``reset_order_2.rst``
+release-8   GDS, fixed, por.  +49.8   0      +9.2   -        0     10,867     ``release_8.rst``
+release-8g  GDS, grade       +65.2   0      +5.3   -        0     10,814     ``release_8.rst``
 =========== ================ ======= ====== ====== ======== ===== ========== ====================
 
 A dash means that the run stopped on another fault before that figure was
@@ -103,4 +107,5 @@ and the second with ``--record``; por-s3 is the derivative's whole part of
 reset order fix's sign-off runs with ``--record``: reset-f1 the fixed base
 and late change (the worse of the two), reset-p1 the derivative synthesized
 with the fix, which missed two of the project's checks, and reset-p2 the
-derivative with the fix in metal.
+derivative with the fix in metal. mend-g1 is the speed grade with the mended
+fix in metal, signed off whole in the checkout with ``--record``.
